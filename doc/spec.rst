@@ -675,6 +675,11 @@ common logic, twice the plan's figure. The gathering buffer matches its 16 entri
 every cycle, and the drain holds two 256-bit registers, so those groups are the furthest over. The count is
 reported as it stands, with no function cut to reach the plan.
 
+The planned size is now the measured one: 54,753 standard cells after synthesis at ``LQ_DEPTH`` = 16 (the count of
+run signoff-3, after the path cuts of the first placements), which replaces the first estimate of 48,000. The outline
+follows from it at 52% starting utilization and 1.6 wide to 1 high, a die of 249.7 x 156.9 um, and closure keeps that
+outline.
+
 Hazard rules
 ------------
 

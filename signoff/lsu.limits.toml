@@ -109,3 +109,9 @@ max = 6
 [[goal]]
 figure = "bench_alarm_latency_cycles"
 max = 3
+
+# Outline: the rectangle, 1.6 wide to 1 high, that the 52% starting utilization gives for the frozen RTL
+# (249.7 x 156.9 um), with 1% for row and site rounding. Closure may not buy margin by growing the block.
+[[goal]]
+figure = "die_area_um2"
+max = 39580
