@@ -48,7 +48,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=workload"
+      "+test=workload",
+      "+test=parity_retire"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2204,6 +2204,68 @@ module lsu_tb;
                              alarm_latency_worst));
   endtask
 
+  // A store lookup finds a bad tag in pipe 1's copy while an invalidation reads pipe 0's, so the invalidation's tag
+  // write lands in the cycle after the compare and holds the parity clear back one cycle. By then the entry's write
+  // has been taken by the L2, so only its unknown line keeps it from retiring: the lookup must be read again after
+  // the clear and report a miss, and no load may take the line from the good copy without the store's bytes.
+  task automatic test_parity_retire();
+    longint line;
+    longint block_line;
+    longint recalled;
+    int stores_before;
+    phase("start-up");
+    start_up(40.0);
+    for (int i = 0; i < 16; i++)
+      push_load(hot_address(i % 4, i / 4, i % 8), 2'd3, i / 8);
+    wait_idle();
+
+    phase("a store lookup's parity clear held behind an invalidation while its entry retires");
+    for (int step = 0; step < 10; step++) begin
+      line = fresh_line(80 + step);
+      block_line = fresh_line(88 + step);
+      recalled = longint'({own_tags[step % 4], hot_sets[step / 4]});
+      apb_write(REG_TAG_INJECT, 32'h2);
+      wait_cycles(160);
+      push_load(line_address(line, 0), 2'd3, 1);
+      wait_idle();
+      wait_cycles(160);
+      apb_expect(REG_TAG_INJECT, 32'h0, 32'h3, "TAG_INJECT after use");
+      // Bring the recalled line back and push the bad line out of the lookup table with tag reads on both pipes
+      push_load(line_address(recalled, 0), 2'd3, 0);
+      wait_idle();
+      for (int i = 0; i < 16; i++) begin
+        push_load(hot_address(i % 4, (i / 4) % 2, i % 8), 2'd3, 0);
+        push_load(hot_address(i % 4, 2 + (i / 4) % 2, i % 8), 2'd3, 1);
+      end
+      wait_idle();
+
+      // The store to the bad line and a younger store, so that its entry drains at once, with tag reads on both
+      // pipes that keep its lookup from a slot for four cycles. The recall's offset is swept so that in one step the
+      // invalidation reads pipe 0's copy in the first free cycle, and the lookup takes pipe 1's.
+      stores_before = stores_accepted;
+      push_store(line_address(line, 1), {$urandom, $urandom}, 8'hff);
+      push_store(line_address(block_line, 0), {$urandom, $urandom}, 8'hff);
+      for (int i = 0; i < 5; i++) begin
+        push_load(hot_address(i % 4, (i / 4) % 2, (2 * i + step) % 8), 2'd3, 0);
+        push_load(hot_address(i % 4, 2 + (i / 4) % 2, (2 * i + step + 1) % 8), 2'd3, 1);
+      end
+      push_control(OP_PAUSE, 1);
+      for (int i = 0; i < 4; i++)
+        push_load(line_address(line, 1, 2 * (i % 4)), 2'd1, 0);
+      while (stores_accepted == stores_before)
+        @(negedge clk);
+      wait_cycles(step);
+      l2.recall(recalled);
+      wait_invalidations();
+      wait_idle();
+
+      // Both copies must now miss, and the refill must carry the store's bytes
+      push_load(line_address(line, 1), 2'd3, 0);
+      push_load(line_address(line, 1), 2'd3, 1);
+      wait_idle();
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "basic": test_basic();
@@ -2214,6 +2276,7 @@ module lsu_tb;
       "resets": test_resets();
       "random": test_random();
       "workload": test_workload();
+      "parity_retire": test_parity_retire();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
