@@ -17,7 +17,17 @@ VIEWS_FILES = $(VIEWS_OUT)/lsu.gds $(VIEWS_OUT)/lsu.lef $(VIEWS_OUT)/lsu.v $(VIE
 	$(VIEWS_OUT)/droop_temp_sensor.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/droop_temp_sensor_$(corner).lib) \
 	$(VIEWS_OUT)/droop_temp_sensor_stub.v
 
-.PHONY: views views-only views-check views-probes
+# Integration reports, from the final database with the views' parasitics, and the IR figures of a sign-off run
+VIEWS_REPORTS = $(VIEWS_OUT)/reports
+VIEWS_SIGNOFF ?= build/signoff/lsu
+VIEWS_RUN ?= unrecorded
+VIEWS_SIGNOFF_RUN ?= unrecorded
+VIEWS_REPORT_FILES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/timing_$(mode)_$(corner).rpt)) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/clock_$(corner).rpt) \
+	$(VIEWS_REPORTS)/sensor_ss.rpt $(VIEWS_REPORTS)/sensor_ff.rpt \
+	$(VIEWS_REPORTS)/ir.rpt $(VIEWS_REPORTS)/ir_VDD.png $(VIEWS_REPORTS)/ir_VSS.png
+
+.PHONY: views views-only views-reports views-check views-probes pin-table
 
 views: final
 	@$(MAKE) --no-print-directory views-only
@@ -51,22 +61,49 @@ views-only:
 			RUN_LOG_NAME_STEM=views_sdc_$$mode run > $(VIEWS_OUT)/logs/sdc_$$mode.log 2>&1; \
 		test -s $(VIEWS_OUT)/lsu_$$mode.sdc || { tail -20 $(VIEWS_OUT)/logs/sdc_$$mode.log; exit 1; }; \
 	done
+	@$(MAKE) --no-print-directory views-reports
 	@$(MAKE) --no-print-directory views-check
 
-# Every view is there, and the LEF, each Liberty and the netlist give the block the same ports
-views-check:
-	python3 scripts/views_check.py $(VIEWS_OUT) $(VIEWS_FILES)
+# Timing of each mode and corner, clock arrival and the sensor's interface, one corner to a session
+# The sessions read the committed constraints with their port drivers, not the copy that the models are written from.
+views-reports:
+	@rm -rf $(VIEWS_REPORTS) && mkdir -p $(VIEWS_REPORTS) $(VIEWS_OUT)/logs
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		echo "views: reports in $$mode at $$corner"; \
+		$(ORFS) VIEWS_CORNER=$$corner LSU_MODE=$$mode VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+			VIEWS_SPEF=$(abspath $(VIEWS_OUT))/lsu.spef VIEWS_SDC=$(abspath $(SDC)) \
+			VIEWS_REPORTS=$(abspath $(VIEWS_REPORTS)) VIEWS_RUN='$(VIEWS_RUN)' RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
+			RUN_LOG_NAME_STEM=views_reports_$${mode}_$$corner run > $(VIEWS_OUT)/logs/reports_$${mode}_$$corner.log 2>&1; \
+		test -s $(VIEWS_REPORTS)/timing_$${mode}_$$corner.rpt || { tail -20 $(VIEWS_OUT)/logs/reports_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@echo "views: IR drop from $(VIEWS_SIGNOFF)"
+	python3 scripts/views_ir.py $(VIEWS_SIGNOFF) '$(VIEWS_SIGNOFF_RUN)' $(VIEWS_REPORTS)
 
-# Bad inputs that the check must refuse: a missing view, and a LEF that lost a pin
+# Every view and report is there, the LEF, each Liberty and the netlist give the block the same ports, and each
+# report holds its sections
+views-check:
+	python3 scripts/views_check.py $(VIEWS_OUT) $(VIEWS_FILES) $(VIEWS_REPORT_FILES)
+
+# Bad inputs that the check must refuse: a missing view, a LEF that lost a pin and a report that lost a section
 VIEWS_PROBE = build/checks/views_probe
 
 views-probes:
 	@rm -rf $(VIEWS_PROBE) && mkdir -p $(VIEWS_PROBE)
 	@cp -r $(VIEWS_OUT) $(VIEWS_PROBE)/missing && rm $(VIEWS_PROBE)/missing/lsu_ff.lib
-	@if python3 scripts/views_check.py $(VIEWS_PROBE)/missing $(subst $(VIEWS_OUT),$(VIEWS_PROBE)/missing,$(VIEWS_FILES)); then \
+	@if python3 scripts/views_check.py $(VIEWS_PROBE)/missing $(subst $(VIEWS_OUT),$(VIEWS_PROBE)/missing,$(VIEWS_FILES) $(VIEWS_REPORT_FILES)); then \
 		echo "probe missing: the check passed a bad input" >&2; exit 1; fi; echo "probe missing: refused, as expected"
 	@cp -r $(VIEWS_OUT) $(VIEWS_PROBE)/pin && python3 -c "import re,sys; p=sys.argv[1]; s=open(p).read(); \
 		s2=re.sub(r'\n  PIN scan_en\n.*?\n  END scan_en\n', '\n', s, count=1, flags=re.S); assert s2 != s; open(p,'w').write(s2)" \
 		$(VIEWS_PROBE)/pin/lsu.lef
-	@if python3 scripts/views_check.py $(VIEWS_PROBE)/pin $(subst $(VIEWS_OUT),$(VIEWS_PROBE)/pin,$(VIEWS_FILES)); then \
+	@if python3 scripts/views_check.py $(VIEWS_PROBE)/pin $(subst $(VIEWS_OUT),$(VIEWS_PROBE)/pin,$(VIEWS_FILES) $(VIEWS_REPORT_FILES)); then \
 		echo "probe pin: the check passed a bad input" >&2; exit 1; fi; echo "probe pin: refused, as expected"
+	@cp -r $(VIEWS_OUT) $(VIEWS_PROBE)/section && python3 -c "import re,sys; p=sys.argv[1]; s=open(p).read(); \
+		s2=re.sub(r'== Worst paths: APB ports\n.*?(?=\n== )', '', s, count=1, flags=re.S); assert s2 != s; open(p,'w').write(s2)" \
+		$(VIEWS_PROBE)/section/reports/timing_func_ss.rpt
+	@if python3 scripts/views_check.py $(VIEWS_PROBE)/section $(subst $(VIEWS_OUT),$(VIEWS_PROBE)/section,$(VIEWS_FILES) $(VIEWS_REPORT_FILES)); then \
+		echo "probe section: the check passed a bad input" >&2; exit 1; fi; echo "probe section: refused, as expected"
+
+# Pin table of the integration notes, generated from the final database
+pin-table:
+	PIN_TABLE_ODB=$(abspath $(VIEWS_ODB)) PIN_TABLE_OUT=doc/pin_table.rst PIN_TABLE_RUN='$(VIEWS_RUN)' \
+		openroad -exit -no_init -no_splash scripts/pin_table.tcl

@@ -4,12 +4,24 @@ usage: views_check.py VIEWS_DIR FILE...
 
 Every named file must exist and hold something. The LEF abstract, the Liberty model of each corner and the netlist
 must give the block the same set of ports, bit by bit, the Liberty models of the three corners must differ from one
-another, and the stub must declare the sensor as a black box. Prints one line per item and exits 1 on any miss.
+another, and the stub must declare the sensor as a black box. Each report named must hold its sections, each under a
+header line and not empty, and a line marking its estimates; each picture must be a PNG. Prints one line per item
+and exits 1 on any miss.
 """
 
 import os
 import re
+import struct
 import sys
+
+# Sections of each kind of report, by file name
+REPORT_SECTIONS = [
+    (r"timing_(func|shift)_(ss|tt|ff)\.rpt", ["Summary", "Worst paths: core ports", "Worst paths: L2 and invalidate ports",
+                                            "Worst paths: APB ports", "Worst paths: alarm"]),
+    (r"clock_(ss|tt|ff)\.rpt", ["Insertion delay", "Port registers"]),
+    (r"sensor_(ss|ff)\.rpt", ["Sensor inputs", "Sensor outputs", "Alarm stages"]),
+    (r"ir\.rpt", ["Worst static drop per rail", "Sensor supply pins", "Macro power", "Drop map"]),
+]
 
 
 def bits(name, msb, lsb):
@@ -67,6 +79,41 @@ def netlist_ports(text):
     return ports
 
 
+def report_sections(text):
+    sections = {}
+    current = None
+    for line in text.splitlines():
+        if line.startswith("== "):
+            current = line[3:].strip()
+            sections[current] = 0
+        elif current is not None and line.strip():
+            sections[current] += 1
+    return sections
+
+
+def check_report(path, report):
+    name = os.path.basename(path)
+    if name.endswith(".png"):
+        with open(path, "rb") as handle:
+            head = handle.read(24)
+        ok = head[:8] == b"\x89PNG\r\n\x1a\n" and head[12:16] == b"IHDR"
+        width, height = struct.unpack(">II", head[16:24]) if ok else (0, 0)
+        report(ok and width > 0 and height > 0, "picture", f"{path}: PNG of {width} x {height} pixels")
+        return
+    expected = next((sections for pattern, sections in REPORT_SECTIONS if re.fullmatch(pattern, name)), None)
+    if expected is None:
+        report(False, "report", f"{path}: not a known kind of report")
+        return
+    with open(path, errors="replace") as handle:
+        text = handle.read()
+    found = report_sections(text)
+    missing = [section for section in expected if section not in found]
+    empty = [section for section in expected if found.get(section) == 0]
+    report(not missing and not empty, "report",
+           f"{path}: {len(expected)} sections, missing {missing}, empty {empty}")
+    report(bool(re.search(r"^Estimate: ", text, re.M)), "estimate", f"{path}: marks what rests on abstract views")
+
+
 def main():
     views, files = sys.argv[1], sys.argv[2:]
     failed = 0
@@ -108,6 +155,10 @@ def main():
         extra = sorted(ports - reference)
         report(not missing and not extra, "ports",
                f"{path}: {len(ports)} port bits, {len(missing)} missing {missing[:5]}, {len(extra)} extra {extra[:5]}")
+
+    for path in files:
+        if os.path.dirname(os.path.abspath(path)) == os.path.abspath(os.path.join(views, "reports")):
+            check_report(path, report)
 
     models = [texts[f"{views}/lsu_{corner}.lib"] for corner in ("ss", "tt", "ff")]
     strip = [re.sub(r"\b(library|date|revision)\b.*", "", model) for model in models]

@@ -35,3 +35,8 @@ if {[info exists ::env(VIEWS_SDC_OUT)]} {
   write_sdc $::env(VIEWS_SDC_OUT)
   puts "views_timing: wrote $::env(VIEWS_SDC_OUT)"
 }
+
+# Write the integration reports
+if {[info exists ::env(VIEWS_REPORTS)]} {
+  source [file join [file dirname [info script]] views_reports.tcl]
+}
