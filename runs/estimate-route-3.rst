@@ -317,4 +317,4 @@ Not checked
 The fitted values were tried only by re-estimating ``5_1_grt.odb``. No stage was rebuilt with them, and the
 flow's own global-route report with its saved constraints was not repeated. The placement values
 (``set_wire_rc``) are ratios of the global-route estimate and were not compared with the placement estimate. The
-fast corner and hold were not compared. The helper was seen to stop on an empty SPEF.
+fast corner and hold were not compared. The helper was seen to stop with an error on an empty SPEF and on an unparsed line in a path file.
