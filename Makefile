@@ -26,7 +26,7 @@ SDC = $(if $(SDC_FILE),$(SDC_FILE),constraints/lsu.sdc)
 VIEWS_DIR = $(if $(SENSOR_VIEWS),$(SENSOR_VIEWS),views)
 VIEWS = $(VIEWS_DIR)/droop_temp_sensor.lef $(foreach corner,ss tt ff,$(VIEWS_DIR)/droop_temp_sensor_$(corner).lib)
 
-.PHONY: all netlist synth floorplan place ci-place picture picture-final cts grt route eco eco-sessions final signoff clean-flow ci
+.PHONY: all netlist synth floorplan place ci-place cts grt route eco eco-sessions final signoff clean-flow ci
 
 all: place
 
@@ -34,6 +34,7 @@ all: place
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/views.mk
+-include scripts/pictures.mk
 
 # Stages
 netlist:
@@ -84,17 +85,6 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Picture of the placed block
-KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(KIT_LEF)/$(macro).lef) \
-	$(abspath $(VIEWS_DIR))/droop_temp_sensor.lef
-
-picture: place
-	$(ORFS) 3_place.odb.def
-	klayout -zz -r flow/picture.py -rd def=$(RESULTS)/3_place.odb.def -rd lefs="$(PICTURE_LEFS)" \
-		-rd out=$(BUILD_DIR)/reports/asap7/lsu/base/3_place.png
-
 cts: place
 	@$(STAGE) cts $(RESULTS)/4_cts.odb "$(SETTINGS)" \
 		$(STAMP_DIR)/place flow/finish.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/setup.tcl $(SDC) -- \
@@ -126,10 +116,6 @@ final: eco
 	@$(STAGE) final $(RESULTS)/6_final.gds "$(SETTINGS)" \
 		$(STAMP_DIR)/eco flow/finish.mk flow/final_report.tcl -- \
 		$(ORFS) do-finish do-gds
-
-# Picture of the routed block, from the GDS
-picture-final: final
-	klayout -zz -r flow/picture_gds.py -rd gds=$(RESULTS)/6_final.gds -rd out=$(BUILD_DIR)/reports/asap7/lsu/base/6_final.png
 
 # Whole sign-off from the final database, then the project's own checks
 # Each step runs even when an earlier one fails, so one pass lists every miss.
