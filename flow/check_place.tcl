@@ -14,7 +14,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Read the SDC and catch every object it names that is not there
 # OpenSTA only warns when a get_* query matches nothing, so the warnings are collected and counted.

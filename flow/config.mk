@@ -21,6 +21,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
+# Wire model
+# Layer RC fitted to sign-off's extraction of run route-3, in place of the platform's values (runs/estimate-route-3.rst)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -37,5 +41,9 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 # limit once the routed wires were extracted.
 export SLEW_MARGIN ?= 15
 export CAP_MARGIN ?= 15
-export HOLD_SLACK_MARGIN ?= 20
-export SETUP_SLACK_MARGIN ?= 0
+# Hold repair aims at 25 ps at the fast corner: run route-3 repaired to 20 ps on the global-route estimate and kept
+# 0.64 ps at sign-off, and a block's hold reads 4 to 6 ps worse in flat timing at the top than alone. Setup repair
+# aims at 20 ps, and hold repair leaves that much setup slack on every path it pads, so that hold cells stay off the
+# paths that extraction makes critical, such as the write data of the data SRAMs.
+export HOLD_SLACK_MARGIN ?= 25
+export SETUP_SLACK_MARGIN ?= 20

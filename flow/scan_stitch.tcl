@@ -133,6 +133,40 @@ proc buffer_at_port {name port} {
   return $buffer
 }
 
+# Move the reset synchronizers of clk among the registers
+# Their first stages follow the reset ports to the west edge, far from every leaf of the clk tree, and the first
+# stage of u_apb_reset_core was clocked 69 ps after the registers' mean at SS, over the 62.5 ps that a port register
+# may be off it (run signoff-3). Both stages of each are placed beside the clk register nearest the centre of all
+# clk registers, where the tree has leaves, and detailed placement legalizes them.
+set clk_registers {}
+set synchronizers {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [clock_port [[$inst findITerm CLK] getNet]] ne "clk"} {
+    continue
+  }
+  if {[regexp {^u_\w*reset\w*/(first_stage|reset_out_n)} [$inst getName]]} {
+    lappend synchronizers $inst
+  } else {
+    lappend clk_registers [list $inst {*}[centre $inst]]
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach register $clk_registers {
+  set sum_x [expr {$sum_x + [lindex $register 1]}]
+  set sum_y [expr {$sum_y + [lindex $register 2]}]
+}
+set mass_x [expr {$sum_x / [llength $clk_registers]}]
+set mass_y [expr {$sum_y / [llength $clk_registers]}]
+set nearest [lindex [lsort -integer -index 3 [lmap register $clk_registers {
+  lassign $register inst x y
+  list $inst $x $y [expr {abs($x - $mass_x) + abs($y - $mass_y)}]
+}]] 0]
+foreach inst $synchronizers {
+  $inst setLocation {*}[[lindex $nearest 0] getLocation]
+  puts "scan_stitch.tcl: [$inst getName] placed beside [[lindex $nearest 0] getName]"
+}
+
 # Sort the scan flops by clock
 set chains_of [dict create clk {} pclk {}]
 set first_stages {}
@@ -282,3 +316,112 @@ foreach flops $ordered {
 }
 close $record
 puts "scan_stitch.tcl: [dict size $first_stages] synchronizer first stages kept off chain ends"
+
+# Build the scan enable tree
+# Electrical repair left scan_en as a tree of whatever buffers it happened to add, with leaf nets of up to 98 scan
+# enables spread over 50 um, and after routing 112 of them saw more than 320 ps of slew at SS (run signoff-3). The
+# enables are grouped here by place instead: the group is halved across its longer side until it holds at most 32
+# pins within 30 um, each such group gets a BUFx6f at its centre, and each level above gets a BUFx12f at the centre
+# of the buffers that it drives. Detailed placement legalizes the new buffers, and the electrical repair of the
+# placement stage sees the tree with scan_en free.
+global scan_tree_count scan_leaf scan_branch scan_leaf_pins scan_leaf_span
+set scan_tree_count 0
+set scan_leaf [$db findMaster BUFx6f_ASAP7_75t_L]
+set scan_branch [$db findMaster BUFx12f_ASAP7_75t_L]
+set scan_leaf_pins 32
+set scan_leaf_span [ord::microns_to_dbu 30]
+
+proc scan_tree {sinks} {
+  global block scan_tree_count scan_leaf scan_branch scan_leaf_pins scan_leaf_span
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set leaf [expr {[llength $sinks] <= $scan_leaf_pins && max($width, $height) <= $scan_leaf_span}]
+
+  # Split into halves across the longer side, twice, unless the group is a leaf
+  if {$leaf} {
+    set loads $sinks
+  } else {
+    set halves {}
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set middle [expr {[llength $sorted] / 2}]
+    foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+      set other [expr {3 - $axis}]
+      set half [lsort -integer -index $other $half]
+      set quarter [expr {[llength $half] / 2}]
+      if {[llength $half] > $scan_leaf_pins} {
+        lappend halves [lrange $half 0 [expr {$quarter - 1}]] [lrange $half $quarter end]
+      } else {
+        lappend halves $half
+      }
+    }
+    set loads {}
+    foreach part $halves {
+      if {[llength $part] > 0} {
+        lappend loads [scan_tree $part]
+      }
+    }
+  }
+
+  # Drive the loads from a buffer at their centre
+  set master [expr {$leaf ? $scan_leaf : $scan_branch}]
+  set buffer [odb::dbInst_create $block $master scan_en_buffer_$scan_tree_count]
+  set net [odb::dbNet_create $block scan_en_$scan_tree_count]
+  incr scan_tree_count
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm x y
+    $iterm connect $net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / double([llength $loads]))}]
+  set y [expr {round($sum_y / double([llength $loads]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Find the net that the port buffer drives
+set scan_root [[$block findBTerm scan_en] getNet]
+set port_loads [lmap iterm [$scan_root getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+if {[llength $port_loads] == 1 && [regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
+# Take every load off that net and hang it on the tree
+# Timing-driven global placement has already buffered scan_en, so its buffers are walked through and removed.
+set enables {}
+set old_buffers {}
+set pending [list $scan_root]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend enables [list $iterm $x $y]
+  }
+}
+foreach enable $enables {
+  [lindex $enable 0] disconnect
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set root [scan_tree $enables]
+[lindex $root 0] connect $scan_root
+puts "scan_stitch.tcl: scan_en reaches [llength $enables] pins through $scan_tree_count buffers, in place of [llength $old_buffers]"
