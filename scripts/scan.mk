@@ -22,3 +22,17 @@ scan-shift:
 		scripts/scan_shift_tb.sv $(SCAN_DIR)/lsu_sim.v $(SCAN_CELLS) $(SCAN_MODELS)
 	timeout 1800 vvp -n $(SCAN_DIR)/scan_shift.vvp +chains=$(SCAN_CHAINS) | tee $(SCAN_DIR)/scan_shift.log
 	@grep -q "^scan-shift: 9 of 9 chains pass" $(SCAN_DIR)/scan_shift.log
+
+# Slew of every buffer of the scan enable tree at SS, on an extraction of the final block
+SCAN_SPEF ?= build/signoff/lsu/parasitics/SS.spef
+SCAN_REPORT ?= $(SCAN_DIR)/scan_en_tree.rpt
+
+.PHONY: scan-en-report
+
+scan-en-report:
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_REPORT)
+	$(ORFS) LSU_MODE=shift SCAN_ODB=$(abspath $(SCAN_ODB)) SCAN_SPEF=$(abspath $(SCAN_SPEF)) SCAN_SDC=$(abspath $(SDC)) \
+		SCAN_REPORT=$(abspath $(SCAN_REPORT)) SENSOR_VIEWS=$(abspath $(VIEWS_DIR)) RUN_SCRIPT=$(CURDIR)/scripts/scan_en_report.tcl \
+		RUN_LOG_NAME_STEM=scan_en_report run > $(SCAN_DIR)/scan_en_report.log 2>&1 || { tail -20 $(SCAN_DIR)/scan_en_report.log; exit 1; }
+	@test -s $(SCAN_REPORT) && tail -1 $(SCAN_REPORT)
