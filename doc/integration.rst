@@ -39,6 +39,10 @@ The block keeps the memory order of its core only if the L2 side of the cluster 
 A transfer on the L2 ports in the two cycles after ``rst_n`` falls, before the block's reset takes effect, is lost on
 both sides. The L2's reset of the port must drop it in the same way.
 
+``l2_write_ack`` is an input of the block, on the north edge at x = 124.716 um, and the L2 side must drive it. It
+is timed like the other L2 inputs. Never tie it off, because ``core_st_empty`` then stays 0 after the first store,
+so every fence of the core waits forever, and the drain stops once 255 writes are owed.
+
 What the core must do
 ---------------------
 
@@ -74,6 +78,65 @@ Clocks and resets
 Each reset is synchronized inside the block, so you can drive it from any source. Either reset can be asserted alone
 or together with the other, and the block's reaction is in the interface specification, section Resets. After
 ``rst_n`` the block clears its tags for 128 cycles and holds its core and L2 readies low until then.
+
+The cluster's tree must deliver ``clk`` and ``pclk`` to the block's clock pins so that the block's registers see the
+same edge as the cluster's own registers at the other end of each port. The port budgets below start at the mean
+arrival at the block's registers, so balance the cluster's tree against that mean. The table gives the insertion
+delay from the clock pin to the clock pins of the registers in func mode, midway between early and late arrival.
+It was measured on the final database of run route-3 with the parasitics of the hand-off views, and the clock report
+of the views holds the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 12 12 42
+
+   * - clock
+     - corner
+     - min
+     - max
+     - mean
+     - spread at the port registers
+   * - ``clk``
+     - SS
+     - 338.1 ps
+     - 478.2 ps
+     - 402.0 ps
+     - 106.9 ps (core ports 64.4 ps, L2 ports 79.7 ps)
+   * - ``clk``
+     - TT
+     - 245.1 ps
+     - 351.9 ps
+     - 292.5 ps
+     - 87.7 ps (core ports 49.6 ps, L2 ports 59.2 ps)
+   * - ``clk``
+     - FF
+     - 192.5 ps
+     - 284.8 ps
+     - 230.8 ps
+     - 77.0 ps (core ports 49.6 ps, L2 ports 47.7 ps)
+   * - ``pclk``
+     - SS
+     - 146.0 ps
+     - 162.0 ps
+     - 157.8 ps
+     - 14.5 ps
+   * - ``pclk``
+     - TT
+     - 105.3 ps
+     - 115.7 ps
+     - 112.7 ps
+     - 9.4 ps
+   * - ``pclk``
+     - FF
+     - 82.9 ps
+     - 90.2 ps
+     - 88.0 ps
+     - 6.8 ps
+
+A port register is one whose data comes from a functional port or goes to one, and the spread is the latest
+arrival at these registers less the earliest. The ``clk`` figures cover 5,453 registers, 2,241 of them port
+registers. The clock reaches the 24 macro clock pins later on average (455.6 ps mean at SS), and their loads come
+from the macros' abstract views.
 
 Port timing
 -----------
@@ -117,14 +180,88 @@ internal to the block and bounded there.
 Outline, pins and layers
 ------------------------
 
-The block is a rectangle 1.6 times as wide as it is high, about 245 x 153 um until the measured synthesis area fixes
-it. Core ports and ``clk`` and ``rst_n`` sit on the south edge, L2 ports on the north edge, and the APB ports, the
-alarm and the scan ports on the west edge. Pins use M5 on the south and north edges and M4 or M6 on the west edge.
+The block is a rectangle of 249.745 x 156.901 um (run route-3), with no pin on the east edge. Every pin's edge,
+layer and position is in the document Pin positions, which is generated from the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 50 28
+
+   * - edge
+     - layer
+     - ports
+     - span
+   * - south
+     - M5
+     - ``core_*``, ``clk`` and ``rst_n``
+     - x = 15.3 to 234.4 um, ``clk`` at 124.860 um
+   * - north
+     - M5
+     - ``l2_*``, with ``l2_write_ack``
+     - x = 22.8 to 227.0 um
+   * - west
+     - M4
+     - ``apb_*``, ``pclk``, ``presetn``, ``sensor_alarm``, ``scan_en``, ``scan_in`` and ``scan_out``
+     - y = 9.6 to 147.3 um
 
 Signals inside the block use M1 to M7. Every third M7 track over the block is left free for the cluster, which routes
-the other cores' L2 buses there. M8 and M9 carry the block's power, and its supply pins sit on them. The block's
-static IR drop of 2% per rail (1% at the sensor's supply pins) is measured from those pins. Because the drops of the
-levels add, the chip's grid down to the block's pins must stay within the chip's own share.
+the other cores' L2 buses there. M7 has 3,902 vertical tracks at a pitch of 0.064 um from x = 0.016 um, and the
+1,301 reserved tracks start at x = 0.016 um and repeat every 0.192 um up to 249.616 um. In route-3 no M7 shape of the
+block comes within 0.048 um of a reserved track's centre (7,428 shapes, by the project's M7 track check). The LEF
+abstract shows this as follows. Every layer from M1 to M6 carries one obstruction over the whole outline, while M7
+carries only the block's own wires (2,042 rectangles), so the reserved tracks have no obstruction and stay open to
+the cluster's router. The flow's own obstructions on the reserved tracks are left out of the abstract.
+
+M8 and M9 carry the block's power grid, and its supply pins lie on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 16 46
+
+   * - net
+     - layer
+     - stripes
+     - width
+     - positions
+   * - ``VDD``
+     - M9
+     - 23 vertical
+     - 0.8 um
+     - x = 8.456 to 245.000 um, pitch 10.752 um
+   * - ``VSS``
+     - M9
+     - 23 vertical
+     - 0.8 um
+     - x = 3.080 to 239.624 um, pitch 10.752 um
+   * - ``VDD``
+     - M8
+     - 14 horizontal
+     - 0.8 um
+     - y = 8.480 to 148.880 um, pitch 10.8 um
+   * - ``VSS``
+     - M8
+     - 15 horizontal
+     - 0.8 um
+     - y = 3.080 to 154.280 um, pitch 10.8 um
+
+Connect the chip's grid to the M9 stripes, because the IR analysis feeds the block there. The block's static IR
+drop limit is 2% per rail and 1% at the sensor's supply pins, measured from those pins. Because the drops of the
+levels add, the chip's grid down to the block's pins must stay within the chip's own share. Run signoff-4 measured
+these drops on the final database of route-3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - net
+     - worst drop in the block
+     - worst drop at the sensor's pins
+   * - ``VDD``
+     - 10.10 mV (1.44%)
+     - 0.73 mV (0.10%)
+   * - ``VSS``
+     - 7.93 mV (1.13%)
+     - 0.86 mV (0.12%)
 
 Sensor
 ------
@@ -154,12 +291,58 @@ The sensor's outputs are valid 280 ps after ``clk`` at its pin, and its inputs n
 ``sensor_alarm`` is its alarm registered three times along the die, so it reaches the west edge exactly 3 cycles
 after the sensor raises it, for the cluster's clock stretcher. It is held low in scan shift.
 
+In run route-3 the worst slacks of the sensor's interface are these. They rest on the sensor's black-box views, so
+they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - paths
+     - setup at SS
+     - hold at FF
+   * - into ``enable`` and ``threshold``
+     - +936.7 ps
+     - +24.6 ps
+   * - out of ``droop_code``, ``temperature`` and ``alarm``
+     - +851.1 ps
+     - +228.2 ps
+   * - alarm stage 1 to stage 2
+     - +981.0 ps
+     - +64.9 ps
+   * - alarm stage 2 to stage 3
+     - +957.7 ps
+     - +59.3 ps
+   * - alarm stage 3 to ``sensor_alarm``
+     - +425.9 ps
+     - +110.8 ps
+
 Scan
 ----
 
-The block has nine scan chains. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, with ``scan_in[i]`` and
-``scan_out[i]`` on the west edge and ``scan_en`` selecting shift. Both clocks run at 100 MHz in shift. ``scan_en``
-must be 0 in functional operation.
+The block has nine scan chains, stitched after placement. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, with
+``scan_in[i]`` and ``scan_out[i]`` on the west edge and ``scan_en`` selecting shift. Both clocks run at 100 MHz in
+shift. ``scan_en`` must be 0 in functional operation. Every scan flop takes the inverse of its scan input, so
+``scan_out`` shows the bit shifted in inverted once per flop, and a chain of odd length inverts it. The flow writes
+the order of every chain into ``scan_chains.txt`` beside the final database. In run route-3 the chains hold these
+flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 6
+     - ``clk``
+     - 682 each
+   * - 7
+     - ``clk``
+     - 679
+   * - 8
+     - ``pclk``
+     - 120
 
 Hand-off views
 --------------
@@ -192,9 +375,73 @@ Hand-off views
      - the sensor's views as they are in ``views/``, and a black-box Verilog stub generated from its typical
        Liberty
 
+The same target writes the integration reports into ``build/views/reports``. Each timing session loads one corner
+alone and reads the committed constraints of one mode, port drivers included, with the parasitics of ``lsu.spef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Report
+   * - ``timing_{func,shift}_{ss,tt,ff}.rpt``
+     - worst slack, total negative slack and failing endpoints for setup and hold, and the worst setup and hold path
+       of each interface (core ports, L2 and invalidate ports, APB ports, alarm)
+   * - ``clock_{ss,tt,ff}.rpt``
+     - insertion delay of ``clk`` and ``pclk`` at the registers and macros, and the spread at the port registers of
+       each interface, in func mode
+   * - ``sensor_{ss,ff}.rpt``
+     - every path into the sensor's enable and threshold pins and out of its droop, temperature and alarm pins, and
+       the alarm's three register stages to ``sensor_alarm``, in func mode
+   * - ``ir.rpt``, ``ir_VDD.png``, ``ir_VSS.png``
+     - worst static drop per rail, the drop at the sensor's supply pins, the macro powers used, and a drop map per
+       rail, taken from the output of a sign-off run (``VIEWS_SIGNOFF``, by default ``build/signoff/lsu``)
+
+Each report names its run (``VIEWS_RUN`` and ``VIEWS_SIGNOFF_RUN``) and has a line beginning ``Estimate:`` for what
+rests on the abstract SRAM views or the sensor's black-box views. The IR figures are copied from sign-off and not
+computed again. ``make views-reports`` writes the reports alone, once the SPEF is there, and ``make pin-table``
+writes the document Pin positions again from the final database.
+
 The check requires every file, the same port bits in the LEF, in each Liberty model and in the netlist, three
-different corner models and the black-box stub; ``make views-probes`` shows it refusing a missing model and a LEF
-that lost a pin.
+different corner models, the black-box stub, and in each report its sections and its estimate line. ``make
+views-probes`` shows it refusing a missing model, a LEF that lost a pin and a timing report that lost a section.
+
+The reports of run route-3 give these slacks, which agree with run signoff-4 in func mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - +3.4 ps
+     - +26.3 ps
+   * - func
+     - TT
+     - +165.2 ps
+     - +12.2 ps
+   * - func
+     - FF
+     - +253.9 ps
+     - +0.6 ps
+   * - shift
+     - SS
+     - +1,076.7 ps
+     - +43.4 ps
+   * - shift
+     - TT
+     - +1,121.2 ps
+     - +26.5 ps
+   * - shift
+     - FF
+     - +1,145.5 ps
+     - +16.4 ps
+
+No endpoint fails in any of them. In shift mode the reports give more hold slack at SS than sign-off does (+43.4 ps
+against +26.3 ps), and the cause of the difference has not been traced.
 
 Estimates
 ---------
@@ -204,7 +451,9 @@ abstract and their Liberty is a typical view only, and the sensor's views are wr
 characterized. Every figure that rests on these views is an estimate:
 
 * timing of every path that starts or ends at a macro pin, at every corner (the macros carry a further 10% derate),
-* the power of the macros (1.4 mW per data macro, 1.0 mW per tag macro, 0.6 mW per buffer macro and 0.4 mW for the
-  sensor, at one access a cycle) and the IR drop computed from it,
+* the power of the macros and the IR drop computed from it. Sign-off adds the access power of each macro (1.4 mW per
+  data macro, 1.0 mW per tag macro, 0.6 mW per buffer macro and 0.4 mW for the sensor) to its power on the workload,
+  so the IR analysis of run signoff-4 used 3.71 mW per data macro, 5.44 mW per tag macro, 5.08 mW per buffer macro
+  and 0.80 mW for the sensor,
 * the Liberty model of the block at its ports where a path passes a macro,
 * the area and utilization, which count the macros at their abstract sizes.
