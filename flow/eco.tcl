@@ -4,7 +4,8 @@
 # committed constraints, and chooses cells on the failing setup paths to swap to their SLVT twins. A twin has the
 # same footprint and the same pin shapes, so the routing stays as it is and needs no rerouting; only the implant
 # layers of the GDS change. A cell is swapped only where the hold slack through it leaves room for the faster cell,
-# and the SLVT share stays under its ceiling. The swaps are written to 5_4_eco_swaps.txt; flow/eco_apply.tcl applies
+# and the SLVT share stays under its ceiling. Cells on hold paths left under 10 ps at the fast corner then go to a
+# slower twin where the setup slack allows. The swaps are written to 5_4_eco_swaps.txt; flow/eco_apply.tcl applies
 # them in a session of its own, because extract_parasitics drops the router's patches from the database: written
 # from this session, run route-3's database broke minimum area and corner spacing on every metal layer.
 #
@@ -24,11 +25,10 @@ source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 
 # Limits of the swap
-# A cell is swapped only where the hold slack through it is 25 ps or more: a swap speeds a cell by 5 to 15 ps at the
-# fast corner, so 10 ps of hold margin stays. The SLVT ceiling of the specification is 32% of the cells; the swaps
-# stop at 30%.
-set hold_margin 10
-set hold_reserve 15
+# A cell is swapped to SLVT only where the hold slack through it is 25 ps or more: a swap speeds a cell by 5 to
+# 15 ps at the fast corner, so 10 ps of hold margin stays. The SLVT ceiling of the specification is 32% of the cells;
+# the swaps stop at 30%.
+set hold_floor 25
 set slvt_ceiling 0.30
 set rounds 12
 set paths_per_round 2000
@@ -77,6 +77,7 @@ set slvt [dict get $counts SL]
 set cells [expr {[dict get $counts R] + [dict get $counts L] + $slvt}]
 puts [format "eco.tcl: %d cells, %d SLVT (%.1f%%) before the swaps" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 set swapped 0
+set swapped_cells [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count $paths_per_round -endpoint_path_count 1 -slack_max 0]
   if {[llength $paths] == 0} {
@@ -119,7 +120,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       continue
     }
     set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold < $hold_margin + $hold_reserve} {
+    if {$hold eq "" || $hold < $hold_floor} {
       continue
     }
     lappend chosen [list [get_full_name $inst] $twin]
@@ -127,6 +128,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set this_round 0
   set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
   foreach choice $chosen {
+    dict set swapped_cells [lindex $choice 0] 1
     if {($slvt + 1.0) / $cells > $slvt_ceiling} {
       break
     }
@@ -147,7 +149,83 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 puts [format "eco.tcl: %d cells swapped, %d SLVT of %d cells (%.1f%%)" $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
-eco_report "after the swaps, on the same routed wires"
+eco_report "after the setup swaps, on the same routed wires"
+
+# Swap cells on short hold paths to their slower twins
+# Hold repair at global route pads a path only where 20 ps of setup slack stays, so extraction can leave a few hold
+# paths at the fast corner under their margin. On each path under 10 ps, the cell with the most setup slack at the
+# slow corner goes one threshold voltage up (SLVT to LVT, LVT to RVT), where 25 ps of setup slack stays for the
+# slower cell. No cell swapped for setup comes back.
+set hold_target 10
+set setup_floor 25
+set slower {SL L L R}
+set hold_swaps 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count $paths_per_round -endpoint_path_count 1 \
+    -slack_max $hold_target]
+  if {[llength $paths] == 0} {
+    puts "eco.tcl: hold round $round, no path under $hold_target ps left"
+    break
+  }
+  # Collect each path's output pins first: reading a setup slack retimes the block and frees the path objects
+  set path_pins {}
+  foreach path $paths {
+    set pins {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [sta::sta_to_db_pin $pin] ne "NULL"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend path_pins $pins
+  }
+  set chosen [dict create]
+  foreach pins $path_pins {
+    set best ""
+    set best_setup 0
+    foreach pin_name $pins {
+      set pin [sta::find_pin $pin_name]
+      set inst [sta::Pin_instance $pin]
+      set inst_name [get_full_name $inst]
+      if {[dict exists $swapped_cells $inst_name] || [dict exists $chosen $inst_name]
+          || [string match *clk* [string tolower $inst_name]]} {
+        continue
+      }
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $inst ref_name] -> stem flavour]} {
+        continue
+      }
+      set twin [lindex [get_lib_cells -quiet */${stem}[dict get $slower $flavour]] 0]
+      set setup [get_property $pin slack_max]
+      if {$twin eq "" || $setup eq "" || $setup < $setup_floor} {
+        continue
+      }
+      if {$best eq "" || $setup > $best_setup} {
+        set best [list $inst_name $twin]
+        set best_setup $setup
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen {*}$best
+    }
+  }
+  set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
+  dict for {inst_name twin} $chosen {
+    set inst [sta::find_instance $inst_name]
+    puts $swaps "[[sta::sta_to_db_inst $inst] getName] [get_property $twin name]"
+    replace_cell $inst $twin
+    dict set swapped_cells $inst_name 1
+  }
+  close $swaps
+  eco_parasitics
+  incr hold_swaps [dict size $chosen]
+  puts "eco.tcl: hold round $round, [llength $paths] paths under $hold_target ps, [dict size $chosen] cells swapped to a slower twin"
+  report_worst_slack -min -digits 2
+  if {[dict size $chosen] == 0} {
+    break
+  }
+}
+puts "eco.tcl: $hold_swaps cells swapped for hold"
+eco_report "after the hold swaps, on the same routed wires"
 
 if {![file exists $::env(RESULTS_DIR)/5_4_eco_swaps.txt]} {
   close [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
