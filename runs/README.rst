@@ -197,6 +197,26 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,438 (56%)
      - 65,686
+   * - route-4
+     - e4f6496, ECO stage of 144ae3e
+     - routed, ECO and final database; before the ECO -43.0 ps, TNS -1,001 ps, hold -13.5 ps
+     - -24.1
+     - -24.1
+     - -5.0
+     - 0
+     - 0
+     - 21,336 (56%)
+     - 66,607
+   * - signoff-5
+     - 144ae3e, the database of route-4
+     - whole sign-off run, SIGNOFF FAIL (slack, RTL comparison); clocks and electrical open
+     - -19.5
+     - -19.5
+     - -5.0
+     - 0
+     - 0
+     - 21,336 (56%)
+     - 66,607
 
 Records
 -------
@@ -214,5 +234,8 @@ Records
 * First whole sign-off run: run signoff-1.
 * Clock-net split and hold pads at the macro inputs: runs cts-1, cts-2 and the tree of route-3.
 * Routed block with the clock-net split and the swap ECO: run route-3, with sign-off runs signoff-2 and signoff-3.
+* Wire estimate against extraction on run route-3, and the fitted layer RC.
+* Rebuild with a planned scan-enable tree, placed synchronizers and the fitted wire model: run route-4, with sign-off
+  run signoff-5.
 
-``signoff.csv`` holds the main figures of runs signoff-3 and signoff-4, which are the same, written by ``signoff run --record`` (``make signoff``).
+``signoff.csv`` holds the main figures of run signoff-5, written by ``signoff run --record`` (``make signoff``).
