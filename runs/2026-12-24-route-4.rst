@@ -190,6 +190,10 @@ source paths, and sign-off's equivalence check proves the final netlist equal to
 was then run with ``--only rtl`` on route-3's final database, which had passed the comparison in runs signoff-3
 and signoff-4; its result is given in the README.
 
+Run signoff-6, ``make signoff`` at commit 30d25e0 with the pending list brought to these items, kept every stage
+and ended ``SIGNOFF OPEN lsu (not signed off): 23 passed; open: rtl, slack, clocks, electrical`` with the same
+figures.
+
 ``make views`` on this database built every view and report and passed ``make views-check``. Its clock report gives
 the clk registers' insertion delay at SS as 351 to 548 ps (mean 420 ps), the SRAM clock pins 428 to 483 ps, and
 the registers at the core ports 398 to 458 ps.

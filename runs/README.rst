@@ -217,6 +217,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,336 (56%)
      - 66,607
+   * - signoff-6
+     - 30d25e0, the database of route-4
+     - whole sign-off run, SIGNOFF OPEN (rtl, slack, clocks, electrical)
+     - -19.5
+     - -19.5
+     - -5.0
+     - 0
+     - 0
+     - 21,336 (56%)
+     - 66,607
 
 Records
 -------
@@ -238,4 +248,4 @@ Records
 * Rebuild with a planned scan-enable tree, placed synchronizers and the fitted wire model: run route-4, with sign-off
   run signoff-5.
 
-``signoff.csv`` holds the main figures of run signoff-5, written by ``signoff run --record`` (``make signoff``).
+``signoff.csv`` holds the main figures of runs signoff-5 and signoff-6, which are the same, written by ``signoff run --record`` (``make signoff``).
