@@ -1,5 +1,5 @@
 Rebuild with a planned scan-enable tree, placed synchronizers and the fitted wire model
-======================================================================================
+=======================================================================================
 
 Run route-4 rebuilt the block from synthesis with ``make signoff`` on 8 threads in a clean clone with an empty HOME,
 at commit e4f6496 up to detailed routing and at commit 144ae3e from the ECO stage on (that commit changes only

@@ -296,7 +296,7 @@ Fitted values
 
 Each net's estimated C and R were shared out over the layers in proportion to its global-route length and the
 extracted figures fitted to those shares by least squares, over signal nets only (``estimate-route-3_fit.csv``).
-``flow/wire_rc.tcl`` applies the ratios to the platform's values and is written by the helper's ``wire-rc``
+``flow/wire_rc.tcl`` applies the ratios to the platform's values and is written by the ``wire-rc`` command of ``scripts/estimate_vs_extraction.py``
 command. The via resistance was not fitted on its own and stays at the platform's value.
 
 With these values the global-route estimate reads -53.4 ps and TNS -3,350 ps, against -85.7 ps and -6,105 ps
@@ -317,4 +317,4 @@ Not checked
 The fitted values were tried only by re-estimating ``5_1_grt.odb``. No stage was rebuilt with them, and the
 flow's own global-route report with its saved constraints was not repeated. The placement values
 (``set_wire_rc``) are ratios of the global-route estimate and were not compared with the placement estimate. The
-fast corner and hold were not compared. The helper was seen to stop with an error on an empty SPEF and on an unparsed line in a path file.
+fast corner and hold were not compared. The comparison script was seen to stop with an error on an empty SPEF and on an unparsed line in a path file.
