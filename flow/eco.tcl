@@ -71,6 +71,19 @@ eco_report "before the swaps, on the routed wires"
 # Count the logic cells and their SLVT share as the project's SLVT share check does
 source $::env(FLOW_DIR)/vt_counts.tcl
 
+# Name the output pins of a path's cells, in path order
+proc path_output_pins {path} {
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [sta::sta_to_db_pin $pin] ne "NULL"} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# Swap round by round
 # Swap round by round
 set counts [lsu_vt_counts $block]
 set slvt [dict get $counts SL]
@@ -85,21 +98,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   # Collect the output pins on the failing paths first: a swap retimes the block and frees the path objects
-  set candidates {}
   set seen [dict create]
   foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [sta::sta_to_db_pin $pin] eq "NULL"} {
-        continue
-      }
-      set pin_name [get_full_name $pin]
-      if {![dict exists $seen $pin_name]} {
-        dict set seen $pin_name 1
-        lappend candidates $pin_name
-      }
+    foreach pin_name [path_output_pins $path] {
+      dict set seen $pin_name 1
     }
   }
+  set candidates [dict keys $seen]
 
   # Read the hold slack through every candidate before any swap of the round, then swap
   # The swap goes through the timer's replace_cell, which changes the master in the database too and keeps the
@@ -128,11 +133,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set this_round 0
   set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
   foreach choice $chosen {
-    dict set swapped_cells [lindex $choice 0] 1
     if {($slvt + 1.0) / $cells > $slvt_ceiling} {
       break
     }
     lassign $choice inst_name twin
+    dict set swapped_cells $inst_name 1
     set inst [sta::find_instance $inst_name]
     puts $swaps "[[sta::sta_to_db_inst $inst] getName] [get_property $twin name]"
     replace_cell $inst $twin
@@ -168,17 +173,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   # Collect each path's output pins first: reading a setup slack retimes the block and frees the path objects
-  set path_pins {}
-  foreach path $paths {
-    set pins {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output" && [sta::sta_to_db_pin $pin] ne "NULL"} {
-        lappend pins [get_full_name $pin]
-      }
-    }
-    lappend path_pins $pins
-  }
+  set path_pins [lmap path $paths {path_output_pins $path}]
   set chosen [dict create]
   foreach pins $path_pins {
     set best ""
