@@ -92,7 +92,7 @@ cts: place
 
 grt: cts
 	@$(STAGE) grt $(RESULTS)/5_1_grt.odb "$(SETTINGS)" \
-		$(STAMP_DIR)/cts flow/finish.mk -- \
+		$(STAMP_DIR)/cts flow/finish.mk flow/grt_prepare.tcl -- \
 		$(ORFS) do-5_1_grt
 
 route: grt

@@ -110,8 +110,52 @@ puts "cts_finish.tcl: $count macro clock buffers added"
 # pins saw up to 222 ps of slew at the typical corner (run signoff-1), against 60 ps. Each group of such registers
 # gets a buffer of its own at its centre. The buffer is fed from the input net of the nearest tree buffer of the same
 # branch and depth, so the registers keep their depth in the tree and their insertion delay.
+#
+# A net takes at most four split buffers. The drain's entry-clock gates have small trees whose registers lie along
+# every SRAM column, and twelve split buffers on one net of such a tree gave their inputs 493 ps of slew at SS and
+# clocked the registers 85 ps after the mean (run signoff-5). When the nearest feeding net is full, and no net with
+# room lies within 15 um more, the buffer that drives it is copied at the group's centre, fed from the net one level
+# up (itself chosen by the same rule), and the split buffer hangs on the copy's net: the registers keep their depth.
 set split_far [ord::microns_to_dbu 20]
 set split_span [ord::microns_to_dbu 15]
+# The hook is sourced inside a procedure, so what split_feeder_net shares lives in the global namespace.
+set ::split_per_net 4
+array set ::split_loads {}
+set ::feeder_count 0
+set ::full_count 0
+
+# Give a net of the same tree level as net with room for one more split buffer near x y
+proc split_feeder_net {net x y} {
+  global split_loads split_per_net feeder_count full_count
+  set block [ord::get_db_block]
+  set key [$net getName]
+  if {![info exists split_loads($key)]} {
+    set split_loads($key) 0
+  }
+  if {$split_loads($key) < $split_per_net} {
+    incr split_loads($key)
+    return $net
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+    # The net hangs on the gate or the port: there is no level above to feed a copy from
+    incr split_loads($key)
+    incr full_count
+    return $net
+  }
+  set source [$driver getInst]
+  set upstream [split_feeder_net [[$source findITerm A] getNet] $x $y]
+  set copy [odb::dbInst_create $block [$source getMaster] clksplit_feed_$feeder_count]
+  set copy_net [odb::dbNet_create $block clknet_split_feed_$feeder_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $upstream
+  [$copy findITerm Y] connect $copy_net
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr feeder_count
+  set split_loads([$copy_net getName]) 1
+  return $copy_net
+}
 set clock_nets {}
 array set branch_buffers {}
 foreach net [$block getNets] {
@@ -164,32 +208,45 @@ foreach net $clock_nets {
     }
     set centre_x [expr {round($sum_x / double([llength $group]))}]
     set centre_y [expr {round($sum_y / double([llength $group]))}]
-    set feeder ""
-    set feeder_distance 0
+    set ranked {}
     foreach candidate $branch_buffers($branch) {
       lassign [[$candidate findITerm Y] getAvgXY] ok x y
-      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-      if {$feeder eq "" || $distance < $feeder_distance} {
-        set feeder $candidate
-        set feeder_distance $distance
+      lappend ranked [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $candidate]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set nearest_distance [lindex $ranked 0 0]
+    set feed_net [[[lindex $ranked 0 1] findITerm A] getNet]
+    foreach entry $ranked {
+      lassign $entry distance candidate
+      if {$distance > $nearest_distance + $split_span} {
+        break
+      }
+      set candidate_net [[$candidate findITerm A] getNet]
+      if {![info exists ::split_loads([$candidate_net getName])] ||
+          $::split_loads([$candidate_net getName]) < $::split_per_net} {
+        set feed_net $candidate_net
+        break
       }
     }
+    set feed_net [split_feeder_net $feed_net $centre_x $centre_y]
     set buffer [odb::dbInst_create $block $clock_buffer clksplit_$split_count]
     set split_net [odb::dbNet_create $block clknet_split_$split_count]
     $split_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$feeder findITerm A] getNet]
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $split_net
     foreach sink $group {
       [lindex $sink 3] connect $split_net
     }
     $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
+    lappend branch_buffers($branch) $buffer
     incr split_count
     incr split_sinks [llength $group]
   }
 }
 global_connect
 puts "cts_finish.tcl: $split_count clock buffers added for $split_sinks registers over 20 um from their driver"
+puts "cts_finish.tcl: $::feeder_count tree buffers copied to feed them, $::full_count split buffers on a full net at a gate"
 
 # Time the tree as built
 # The port budgets count from the registers' mean clock arrival, which exists only now, so the constraints are read

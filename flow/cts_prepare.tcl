@@ -23,3 +23,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_prepare.tcl: [llength $::macro_clock_pins] macro clock pins taken off the clock net"
+
+# Give the clock gates the registers' threshold voltage
+# Synthesis maps every clock gate to the RVT gate, while the registers and the tree buffers are LVT. The worst setup
+# path of run signoff-5 ends at an RVT gate's enable, whose setup time at SS was 78.5 ps there; the kit's SS Liberty
+# gives the LVT gate 15 to 17 ps less at the same slews. The gates take their LVT twin, which has the same footprint
+# and pins, before the tree is built, so that the builder balances their clock-to-output as it will be.
+set swapped 0
+set lvt_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+if {$lvt_gate eq "NULL"} {
+  error "cts_prepare.tcl: ICGx1_ASAP7_75t_L is not in the libraries"
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  if {![$inst swapMaster $lvt_gate]} {
+    error "cts_prepare.tcl: swapMaster refused [$inst getName]"
+  }
+  incr swapped
+}
+if {$swapped == 0} {
+  error "cts_prepare.tcl: no RVT clock gate found"
+}
+puts "cts_prepare.tcl: $swapped clock gates swapped to ICGx1_ASAP7_75t_L"

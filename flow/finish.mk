@@ -11,6 +11,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export LSU_SDC_FILE := $(SDC_FILE)
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
+
 # Final report and GDS
 # The kit's SRAM abstracts and the sensor's black box have no layout of their own.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

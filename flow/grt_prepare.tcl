@@ -1,0 +1,10 @@
+# Global-route repair margins
+
+# Keep 30% in hand on slew and load at global route
+# Electrical repair before routing keeps 15%, which left 38 pins up to 14 ps over the 320 ps slew limit and one
+# output over its load limit once the routed wires were extracted (run signoff-5). Most were hold cells (HB1xp67)
+# driving four SRAM inputs over 42 um, at 247 ps on the global-route estimate and 334 ps extracted. The router's
+# estimate is the last one before the wires are drawn, so its repair keeps the larger margin.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
+puts "grt_prepare.tcl: repair keeps $::env(SLEW_MARGIN)% slew and $::env(CAP_MARGIN)% load margin"
