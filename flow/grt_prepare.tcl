@@ -8,3 +8,9 @@
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
 puts "grt_prepare.tcl: repair keeps $::env(SLEW_MARGIN)% slew and $::env(CAP_MARGIN)% load margin"
+
+# Give the router 3% more of each layer
+# The floorplan leaves a quarter of every layer to the detailed router. After the repair above, the incremental
+# global route ended with six gcells one track over in the load queue's corner (build of commit f6e8f3f) and the
+# router itself asked for 22%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
