@@ -84,7 +84,6 @@ proc path_output_pins {path} {
 }
 
 # Swap round by round
-# Swap round by round
 set counts [lsu_vt_counts $block]
 set slvt [dict get $counts SL]
 set cells [expr {[dict get $counts R] + [dict get $counts L] + $slvt}]
@@ -102,6 +101,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach path $paths {
     foreach pin_name [path_output_pins $path] {
       dict set seen $pin_name 1
+    }
+
+    # Offer the clock gate at a path's end too
+    # Its SLVT twin needs 8 ps less setup at its enable. The twin also passes the clock a few ps sooner to the gate's
+    # registers, which the hold round below sees.
+    set endpoint [get_property $path endpoint]
+    if {[string match ICG* [get_property [sta::Pin_instance $endpoint] ref_name]]} {
+      dict set seen [get_full_name $endpoint] 1
     }
   }
   set candidates [dict keys $seen]
