@@ -33,6 +33,7 @@ all: place
 -include murphi/model.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
+-include scripts/rtl_compare.mk
 -include scripts/views.mk
 -include scripts/pictures.mk
 
