@@ -127,6 +127,7 @@ signoff: final
 	signoff run signoff/lsu.toml --record --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks CHECK_IR_DIR=$(SIGNOFF_DIR)/ir || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory rtl-compare || failed="$$failed rtl-compare"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
