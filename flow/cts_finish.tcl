@@ -123,6 +123,24 @@ set ::split_per_net 4
 array set ::split_loads {}
 set ::feeder_count 0
 set ::full_count 0
+set ::gate_count 0
+
+# Give a clock gate that drives split or copied buffers the strength of a tree buffer
+# An ICGx1 drove two copies 100 um away at 349 ps of slew on the global-route estimate (build of commit 5ffb68f).
+proc split_gate_strength {driver} {
+  if {$driver eq ""} {
+    return
+  }
+  set gate [$driver getInst]
+  if {![regexp {^ICGx1_(ASAP7_75t_.*)$} [[$gate getMaster] getName] -> suffix]} {
+    return
+  }
+  set strong [[ord::get_db] findMaster ICGx5_$suffix]
+  if {$strong eq "NULL" || ![$gate swapMaster $strong]} {
+    error "cts_finish.tcl: cannot give [$gate getName] the ICGx5_$suffix master"
+  }
+  incr ::gate_count
+}
 
 # Give a net of the same tree level as net with room for one more split buffer near x y
 proc split_feeder_net {net x y} {
@@ -132,11 +150,12 @@ proc split_feeder_net {net x y} {
   if {![info exists split_loads($key)]} {
     set split_loads($key) 0
   }
+  set driver [clock_driver $net]
   if {$split_loads($key) < $split_per_net} {
+    split_gate_strength $driver
     incr split_loads($key)
     return $net
   }
-  set driver [clock_driver $net]
   if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
     # The net hangs on the gate or the port: there is no level above to feed a copy from
     incr split_loads($key)
@@ -247,6 +266,7 @@ foreach net $clock_nets {
 global_connect
 puts "cts_finish.tcl: $split_count clock buffers added for $split_sinks registers over 20 um from their driver"
 puts "cts_finish.tcl: $::feeder_count tree buffers copied to feed them, $::full_count split buffers on a full net at a gate"
+puts "cts_finish.tcl: $::gate_count clock gates that feed them given the ICGx5 master"
 
 # Time the tree as built
 # The port budgets count from the registers' mean clock arrival, which exists only now, so the constraints are read
