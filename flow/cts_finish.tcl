@@ -123,24 +123,6 @@ set ::split_per_net 4
 array set ::split_loads {}
 set ::feeder_count 0
 set ::full_count 0
-set ::gate_count 0
-
-# Give a clock gate that drives split or copied buffers the strength of a tree buffer
-# An ICGx1 drove two copies 100 um away at 349 ps of slew on the global-route estimate (build of commit 5ffb68f).
-proc split_gate_strength {driver} {
-  if {$driver eq ""} {
-    return
-  }
-  set gate [$driver getInst]
-  if {![regexp {^ICGx1_(ASAP7_75t_.*)$} [[$gate getMaster] getName] -> suffix]} {
-    return
-  }
-  set strong [[ord::get_db] findMaster ICGx5_$suffix]
-  if {$strong eq "NULL" || ![$gate swapMaster $strong]} {
-    error "cts_finish.tcl: cannot give [$gate getName] the ICGx5_$suffix master"
-  }
-  incr ::gate_count
-}
 
 # Give a net of the same tree level as net with room for one more split buffer near x y
 proc split_feeder_net {net x y} {
@@ -152,7 +134,6 @@ proc split_feeder_net {net x y} {
   }
   set driver [clock_driver $net]
   if {$split_loads($key) < $split_per_net} {
-    split_gate_strength $driver
     incr split_loads($key)
     return $net
   }
@@ -168,6 +149,16 @@ proc split_feeder_net {net x y} {
   set copy_net [odb::dbNet_create $block clknet_split_feed_$feeder_count]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect $upstream
+
+  # Put a copy fed by a clock gate beside the buffer that it copies
+  # An ICGx1 drove two copies at their groups' centres, 100 um away, at 349 ps of slew on the global-route estimate
+  # (build of commit 5ffb68f). The ICGx5 master, tried instead on such gates after the tree was built, clocked the
+  # pipe 0 address registers 90 ps after the gathering buffer's lookup registers (build of commit efdb7e8). Beside the
+  # gate, the copy's own output drives the long wire.
+  set upstream_driver [clock_driver $upstream]
+  if {$upstream_driver ne "" && ![regexp {^(BUF|CLKBUF)} [[[$upstream_driver getInst] getMaster] getName]]} {
+    lassign [$source getLocation] x y
+  }
   [$copy findITerm Y] connect $copy_net
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
@@ -266,7 +257,6 @@ foreach net $clock_nets {
 global_connect
 puts "cts_finish.tcl: $split_count clock buffers added for $split_sinks registers over 20 um from their driver"
 puts "cts_finish.tcl: $::feeder_count tree buffers copied to feed them, $::full_count split buffers on a full net at a gate"
-puts "cts_finish.tcl: $::gate_count clock gates that feed them given the ICGx5 master"
 
 # Time the tree as built
 # The port budgets count from the registers' mean clock arrival, which exists only now, so the constraints are read
