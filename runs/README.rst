@@ -228,6 +228,57 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 21,336 (56%)
      - 66,607
 
+   * - grt-4
+     - f6e8f3f
+     - clock tree; global route stopped after repair, six gcells one track over
+     - +15.7 (tree)
+     - 0 (tree)
+     - +14.4 (tree)
+     - 6
+     -
+     -
+     - 67,157
+   * - grt-5
+     - a875c14
+     - global route; detailed route stopped for grt-6
+     - +2.5
+     - 0
+     - +16.3
+     - 0
+     -
+     -
+     - 68,171
+   * - grt-6
+     - efdb7e8
+     - global route
+     - -63.6
+     - -2,896
+     - +24.4
+     - 0
+     -
+     -
+     - 67,897
+   * - route-5
+     - 5c61bbc, from route-4's placement
+     - routed, ECO and final database; before the ECO -53.4 ps, TNS -479 ps, hold +11.9 ps
+     - -1.2
+     - -1.2
+     - +11.9
+     - 0
+     - 0
+     - 21,637 (56%)
+     - 67,866
+   * - signoff-7
+     - 5c61bbc, the database of route-5
+     - whole sign-off run, SIGNOFF FAIL (the slew and load row pending with nothing under it); slack and clocks open
+     - -1.2
+     - -1.2
+     - +11.9
+     - 0
+     - 0
+     - 21,637 (56%)
+     - 67,866
+
 Records
 -------
 
@@ -247,5 +298,7 @@ Records
 * Wire estimate against extraction on run route-3, and the fitted layer RC.
 * Rebuild with a planned scan-enable tree, placed synchronizers and the fitted wire model: run route-4, with sign-off
   run signoff-5.
+* Rebuild from the clock tree with spread split buffers, LVT clock gates and wider repair margins: runs grt-4,
+  grt-5, grt-6 and route-5, with sign-off run signoff-7.
 
-``signoff.csv`` holds the main figures of runs signoff-5 and signoff-6, which are the same, written by ``signoff run --record`` (``make signoff``).
+``signoff.csv`` holds the main figures of run signoff-7, written by ``signoff run --record`` (``make signoff``).
