@@ -163,6 +163,159 @@ for {set round 1} {$round <= $rounds} {incr round} {
 puts [format "eco.tcl: %d cells swapped, %d SLVT of %d cells (%.1f%%)" $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
 eco_report "after the setup swaps, on the same routed wires"
 
+# Clock a failing clock gate a little later
+# A path from a core port to a load-queue gate's enable kept -1.2 ps at SS once every cell on it was SLVT (run
+# route-5). Where a failing path ends at a gate's enable, the buffer that drives the gate's clock pin goes to its
+# slower twin (LVT to RVT, SLVT to LVT), which clocks every sink of that buffer a few ps later. The swap stays only
+# if the worst setup slack improves and the worst hold slack stays at 10 ps or, if it was lower, does not fall.
+set slower_clock {SL L L R}
+set hold_target_clock 10
+set clock_swaps 0
+set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+set gate_clocks {}
+foreach path $paths {
+  set endpoint [get_property $path endpoint]
+  if {[string match ICG* [get_property [sta::Pin_instance $endpoint] ref_name]]} {
+    set clock_pin [sta::find_pin "[get_full_name [sta::Pin_instance $endpoint]]/CLK"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend gate_clocks [get_full_name [sta::Pin_instance $driver]]
+    }
+  }
+}
+foreach buffer_name [lsort -unique $gate_clocks] {
+  set buffer [sta::find_instance $buffer_name]
+  set master [get_property $buffer ref_name]
+  if {![regexp {^(BUF.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+    continue
+  }
+  set twin [lindex [get_lib_cells -quiet */${stem}[dict get $slower_clock $flavour]] 0]
+  if {$twin eq ""} {
+    continue
+  }
+  set setup_before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  replace_cell $buffer $twin
+  eco_parasitics
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  if {$setup_after > $setup_before && $hold_after >= min($hold_before, $hold_target_clock)} {
+    set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
+    puts $swaps "[[sta::sta_to_db_inst $buffer] getName] [get_property $twin name]"
+    close $swaps
+    dict set swapped_cells $buffer_name 1
+    incr clock_swaps
+    set verdict kept
+  } else {
+    replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+    eco_parasitics
+    set verdict "taken back"
+  }
+  puts [format "eco.tcl: clock buffer %s to %s, setup %.2f to %.2f ps, hold %.2f to %.2f ps, %s" $buffer_name \
+    [get_property $twin name] $setup_before $setup_after $hold_before $hold_after $verdict]
+}
+puts "eco.tcl: $clock_swaps clock buffers of failing clock gates swapped to a slower twin"
+eco_report "after the clock gate swaps, on the same routed wires"
+
+# Bring the port registers' clocks within the skew limit
+# Sign-off holds each clk register that a port reaches, or that reaches a port, within 62.5 ps of the mean clock
+# arrival of those registers at SS. Run route-5 left the alarm output register 62.7 ps late. A register more than
+# 60 ps from the mean gets the faster twin of the buffer that drives its clock pin if it is late, or the slower twin
+# if it is early. The swap stays only if that register's distance from the mean falls, setup does not get worse
+# and hold stays at 10 ps or does not fall.
+set skew_target 60.0
+set faster_clock {R L L SL}
+set port_names [dict create]
+set port_pins {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 \
+    -endpoint_path_count 1] {
+  lappend port_pins [get_full_name [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 20 \
+    -unique_paths_to_endpoint] {
+  lappend port_pins [get_full_name [get_property $path startpoint]]
+}
+foreach pin_name $port_pins {
+  set pin [sta::find_pin $pin_name]
+  if {$pin ne "" && $pin ne "NULL"} {
+    dict set port_names [get_full_name [sta::Pin_instance $pin]] 1
+  }
+}
+set port_clock_pins {}
+foreach clock_pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  if {[dict exists $port_names [get_full_name [sta::Pin_instance $clock_pin]]]} {
+    lappend port_clock_pins [get_full_name $clock_pin]
+  }
+}
+proc port_skew {clock_pin_names} {
+  set arrivals {}
+  foreach name $clock_pin_names {
+    lappend arrivals [get_property [sta::find_pin $name] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set result {}
+  foreach name $clock_pin_names arrival $arrivals {
+    lappend result [list $name [expr {$arrival - $mean}]]
+  }
+  return [list $mean $result]
+}
+lassign [port_skew $port_clock_pins] mean deviations
+puts [format "eco.tcl: %d port registers on clk, mean clock arrival %.1f ps" [llength $port_clock_pins] $mean]
+set skew_swaps 0
+foreach entry $deviations {
+  lassign $entry pin_name deviation
+  if {abs($deviation) <= $skew_target} {
+    continue
+  }
+  set clock_pin [sta::find_pin $pin_name]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set buffer [sta::Pin_instance $driver]
+  set buffer_name [get_full_name $buffer]
+  set master [get_property $buffer ref_name]
+  if {![regexp {^(BUF.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    continue
+  }
+  if {$deviation > 0} {
+    set table $faster_clock
+  } else {
+    set table $slower_clock
+  }
+  if {![dict exists $table $flavour]} {
+    continue
+  }
+  set twin [lindex [get_lib_cells -quiet */${stem}[dict get $table $flavour]] 0]
+  if {$twin eq ""} {
+    continue
+  }
+  set setup_before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  replace_cell $buffer $twin
+  eco_parasitics
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  lassign [port_skew $port_clock_pins] mean_after deviations_after
+  set deviation_after [lindex [lsearch -exact -inline -index 0 $deviations_after $pin_name] 1]
+  if {abs($deviation_after) < abs($deviation) && $setup_after >= min($setup_before, 0.0)
+      && $hold_after >= min($hold_before, $hold_target_clock)} {
+    set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
+    puts $swaps "[[sta::sta_to_db_inst $buffer] getName] [get_property $twin name]"
+    close $swaps
+    dict set swapped_cells $buffer_name 1
+    incr skew_swaps
+    set verdict kept
+  } else {
+    replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+    eco_parasitics
+    set verdict "taken back"
+  }
+  puts [format "eco.tcl: %s %.1f ps from the mean; its clock buffer %s to %s gives %.1f ps, setup %.2f, hold %.2f ps, %s" \
+    $pin_name $deviation $buffer_name [get_property $twin name] $deviation_after $setup_after $hold_after $verdict]
+}
+puts "eco.tcl: $skew_swaps clock buffers of port registers swapped"
+
 # Swap cells on short hold paths to their slower twins
 # Hold repair at global route pads a path only where 20 ps of setup slack stays, so extraction can leave a few hold
 # paths at the fast corner under their margin. On each path under 10 ps, the cell with the most setup slack at the
