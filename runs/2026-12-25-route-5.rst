@@ -4,7 +4,8 @@ Rebuild from the clock tree with spread split buffers, LVT clock gates and wider
 Run route-5 rebuilt the block from the clock tree on 8 threads at commit 5c61bbc, from the placement of run route-4
 (the content stamps kept synthesis, floorplan and placement, which no commit since has changed). The RTL is that of
 commit 9e39b3b. Three global-route trials on the way (grt-4, grt-5 and grt-6) decided the tree's last fix. Sign-off
-run signoff-7 judged the final database. The run aimed at the four items that run signoff-5 left open: setup at a
+run signoff-7 judged the final database, and run signoff-8 judged it again after two clock rounds were added to
+the ECO. The run aimed at the four items that run signoff-5 left open: setup at a
 load-queue clock gate's enable, hold on a scan hop into the drain, the port-register skew at a drain entry register
 and the slew misses.
 
@@ -158,3 +159,75 @@ verdict was FAIL only because the slew and load row was still on the pending lis
 Two items stayed open by a hair. Setup at SS is -1.2 ps on the same load-queue gate enable as before, with every
 cell on the path SLVT. The port-register skew at SS is 62.7 ps against 62.5 ps at the alarm output register
 ``u_sensor_if`` ``alarm``, clocked at 476.6 ps against a mean of 413.9 ps.
+
+
+Clock rounds of the ECO and run signoff-8
+-----------------------------------------
+
+Both misses of signoff-7 sat in the clock. The enable path had no cell left to swap, so the ECO (commit aaf0571)
+now swaps the buffer that clocks a failing clock gate to its slower twin, which gives the enable a few ps more.
+It also takes each port register more than 60 ps from the port registers' mean clock arrival and gives the buffer
+that drives its clock pin the faster or the slower twin. Each swap stays only if setup does not get worse and hold
+stays at 10 ps. ``make signoff`` at commit ac3b3d0, with the pending list emptied, redid the ECO and the final
+stage from route-5's routed database and made the same swaps on a second run::
+
+   eco.tcl: clock buffer clkbuf_3_0_0_clk to BUFx12_ASAP7_75t_R, setup -1.15 to 1.57 ps, hold 11.90 to 11.90 ps, kept
+   eco.tcl: 2251 port registers on clk, mean clock arrival 446.4 ps
+   eco.tcl: ...w_buffer_data[58]$_DFF_P_/CLK -69.2 ps from the mean; ... clksplit_264 to BUFx12_ASAP7_75t_R gives -60.8 ps
+   eco.tcl: ...w_data[30]$_DFF_P_/CLK -65.0 ps from the mean; ... w_clk to BUFx12_ASAP7_75t_R gives -56.6 ps
+   eco.tcl: u_sensor_if/alarm$_SDFF_PN0_/CLK 61.0 ps from the mean; ... clksplit_80 to BUFx12_ASAP7_75t_SL gives 51.7 ps
+   SIGNOFF PASS lsu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   own-checks: all passed
+   scan-shift: 9 of 9 chains pass
+   rtl-compare: 5000 cycles, 510 outputs, 0 mismatches
+   signoff: every step passed
+
+The ECO's own timing counts 2,251 port registers where sign-off counts 2,249, and its mean arrival differs from
+sign-off's (446.4 against 415.0 ps at SS), so it places each register a little differently; the alarm register
+read 61.0 ps there and 62.7 ps in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - signoff-7
+     - signoff-8
+   * - setup at SS, TT, FF (func)
+     - **-1.2**, +177, +274 ps
+     - +1.6, +182, +276 ps
+   * - hold at SS, TT, FF
+     - +32.4, +25.5, +11.9 ps
+     - +32.4, +25.5, +11.9 ps
+   * - port-register skew on clk at SS, TT, FF
+     - **62.7**, 53.5, 47.7 ps
+     - 54.8, 46.9, 43.5 ps
+   * - worst slew at SS; worst load at FF
+     - 308 ps; 20.8 fF
+     - 308 ps; 20.8 fF
+   * - SLVT share, cells
+     - 20.8%, 67,866
+     - 20.79%, 67,866
+   * - verdict
+     - FAIL (slew and load row left pending)
+     - **SIGNOFF PASS**, every own step passed
+
+Worst paths of signoff-8, from ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``::
+
+   setup, SS
+    0.0016 u_gather/lookup_pointer[1] -> u_lookup/match_way[1]
+    0.0043 u_gather/lookup_pointer[1] -> u_lookup/match_way[0]
+    0.0102 core_ld0_req_valid -> u_queue/g_entry[1].u_payload_gate/u_cell (ENA)
+    0.0124 u_tag_write/update_set[2] -> g_bank[3].g_way[0].u_data (SRAM)
+    0.0125 u_drain/g_register[1].entry_index[0] -> g_bank[2].g_way[1].u_data (SRAM)
+   hold, FF
+    0.0119 u_drain/g_register[1].entry_mask[5] -> u_drain/g_register[0].g_doubleword[1].word[32] (SI)
+    0.0146 g_pipe[0].u_pipe/w_offset[2] -> g_pipe[0].u_pipe/resp_data[11]
+    0.0160 u_drain/g_register[1].g_doubleword[0].word[0] -> u_drain/g_register[0].g_doubleword[1].word[3]
+    0.0167 u_drain/g_register[1].g_doubleword[2].word[0] -> g_bank[2].g_way[1].u_data (SRAM)
+    0.0171 g_pipe[0].u_pipe/w_data[51] -> u_gather/g_entry[0].address[8]
+
+The margins left are thin: +1.6 ps of setup at SS and 54.8 ps of port-register skew against 62.5 ps. The
+global-route estimate still reads better than extraction (+11.2 ps against -53.4 ps before the ECO), so the block
+closes on its ECO, not on the flow's repair. Route-5 started from route-4's placement; no clean clone has yet
+rebuilt this commit from synthesis.

@@ -278,6 +278,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,637 (56%)
      - 67,866
+   * - signoff-8
+     - ac3b3d0, route-5's routed database with the ECO and final stages redone
+     - ECO with the clock rounds, final database, whole sign-off run, SIGNOFF PASS
+     - +1.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 21,637 (56%)
+     - 67,866
 
 Records
 -------
@@ -299,6 +309,6 @@ Records
 * Rebuild with a planned scan-enable tree, placed synchronizers and the fitted wire model: run route-4, with sign-off
   run signoff-5.
 * Rebuild from the clock tree with spread split buffers, LVT clock gates and wider repair margins: runs grt-4,
-  grt-5, grt-6 and route-5, with sign-off run signoff-7.
+  grt-5, grt-6 and route-5, with sign-off runs signoff-7 and signoff-8.
 
-``signoff.csv`` holds the main figures of run signoff-7, written by ``signoff run --record`` (``make signoff``).
+``signoff.csv`` holds the main figures of run signoff-8, written by ``signoff run --record`` (``make signoff``).

@@ -12,8 +12,8 @@ lsu,exceptions,8
 lsu,hold_slack_ns,0.011895
 lsu,max_delays_ns,1.25
 lsu,period_ns,1.25
-lsu,power_mw,110.701
-lsu,setup_slack_ns,-0.001234
+lsu,power_mw,110.705
+lsu,setup_slack_ns,0.001566
 lsu,synth_cells,54753
 lsu,timed_endpoints,27800
 lsu,wire_length_um,754482
