@@ -288,6 +288,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,637 (56%)
      - 67,866
+   * - release-1.0
+     - ac3b3d0, the database of signoff-8
+     - ``signoff run --release``, SIGNOFF PASS (29 passed, lock and record among them); ``make views`` and its check
+     - +1.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 21,637 (56%)
+     - 67,866
 
 Records
 -------
@@ -310,5 +320,6 @@ Records
   run signoff-5.
 * Rebuild from the clock tree with spread split buffers, LVT clock gates and wider repair margins: runs grt-4,
   grt-5, grt-6 and route-5, with sign-off runs signoff-7 and signoff-8.
+* Release 1.0: the release run on signoff-8's database and the hand-off views with report excerpts.
 
 ``signoff.csv`` holds the main figures of run signoff-8, written by ``signoff run --record`` (``make signoff``).
