@@ -83,7 +83,7 @@ The cluster's tree must deliver ``clk`` and ``pclk`` to the block's clock pins s
 same edge as the cluster's own registers at the other end of each port. The port budgets below start at the mean
 arrival at the block's registers, so balance the cluster's tree against that mean. The table gives the insertion
 delay from the clock pin to the clock pins of the registers in func mode, midway between early and late arrival.
-It was measured on the final database of run route-3 with the parasitics of the hand-off views, and the clock report
+It was measured on the final database of run route-5 with the parasitics of the hand-off views, and the clock report
 of the views holds the same figures.
 
 .. list-table::
@@ -98,44 +98,44 @@ of the views holds the same figures.
      - spread at the port registers
    * - ``clk``
      - SS
-     - 338.1 ps
-     - 478.2 ps
-     - 402.0 ps
-     - 106.9 ps (core ports 64.4 ps, L2 ports 79.7 ps)
+     - 347.6 ps
+     - 479.3 ps
+     - 415.0 ps
+     - 94.1 ps (core ports 76.1 ps, L2 ports 68.7 ps)
    * - ``clk``
      - TT
-     - 245.1 ps
-     - 351.9 ps
-     - 292.5 ps
-     - 87.7 ps (core ports 49.6 ps, L2 ports 59.2 ps)
+     - 251.8 ps
+     - 358.1 ps
+     - 302.7 ps
+     - 74.6 ps (core ports 53.0 ps, L2 ports 46.8 ps)
    * - ``clk``
      - FF
-     - 192.5 ps
-     - 284.8 ps
-     - 230.8 ps
-     - 77.0 ps (core ports 49.6 ps, L2 ports 47.7 ps)
+     - 198.2 ps
+     - 290.0 ps
+     - 239.7 ps
+     - 65.1 ps (core ports 40.1 ps, L2 ports 36.3 ps)
    * - ``pclk``
      - SS
-     - 146.0 ps
-     - 162.0 ps
-     - 157.8 ps
-     - 14.5 ps
+     - 146.5 ps
+     - 156.5 ps
+     - 152.7 ps
+     - 8.1 ps
    * - ``pclk``
      - TT
-     - 105.3 ps
-     - 115.7 ps
+     - 105.7 ps
      - 112.7 ps
-     - 9.4 ps
+     - 110.0 ps
+     - 5.9 ps
    * - ``pclk``
      - FF
-     - 82.9 ps
-     - 90.2 ps
-     - 88.0 ps
-     - 6.8 ps
+     - 83.2 ps
+     - 88.4 ps
+     - 86.4 ps
+     - 4.7 ps
 
 A port register is one whose data comes from a functional port or goes to one, and the spread is the latest
 arrival at these registers less the earliest. The ``clk`` figures cover 5,453 registers, 2,241 of them port
-registers. The clock reaches the 24 macro clock pins later on average (455.6 ps mean at SS), and their loads come
+registers. The clock reaches the 24 macro clock pins later on average (465.2 ps mean at SS), and their loads come
 from the macros' abstract views.
 
 Port timing
@@ -180,7 +180,7 @@ internal to the block and bounded there.
 Outline, pins and layers
 ------------------------
 
-The block is a rectangle of 249.745 x 156.901 um (run route-3), with no pin on the east edge. Every pin's edge,
+The block is a rectangle of 249.745 x 156.901 um (run route-5), with no pin on the east edge. Every pin's edge,
 layer and position is in the document Pin positions, which is generated from the final database.
 
 .. list-table::
@@ -206,10 +206,10 @@ layer and position is in the document Pin positions, which is generated from the
 
 Signals inside the block use M1 to M7. Every third M7 track over the block is left free for the cluster, which routes
 the other cores' L2 buses there. M7 has 3,902 vertical tracks at a pitch of 0.064 um from x = 0.016 um, and the
-1,301 reserved tracks start at x = 0.016 um and repeat every 0.192 um up to 249.616 um. In route-3 no M7 shape of the
-block comes within 0.048 um of a reserved track's centre (7,428 shapes, by the project's M7 track check). The LEF
+1,301 reserved tracks start at x = 0.016 um and repeat every 0.192 um up to 249.616 um. In route-5 no M7 shape of the
+block comes within 0.048 um of a reserved track's centre (7,192 shapes, by the project's M7 track check). The LEF
 abstract shows this as follows. Every layer from M1 to M6 carries one obstruction over the whole outline, while M7
-carries only the block's own wires (2,042 rectangles), so the reserved tracks have no obstruction and stay open to
+carries only the block's own wires (2,051 rectangles), so the reserved tracks have no obstruction and stay open to
 the cluster's router. The flow's own obstructions on the reserved tracks are left out of the abstract.
 
 M8 and M9 carry the block's power grid, and its supply pins lie on them:
@@ -246,8 +246,8 @@ M8 and M9 carry the block's power grid, and its supply pins lie on them:
 
 Connect the chip's grid to the M9 stripes, because the IR analysis feeds the block there. The block's static IR
 drop limit is 2% per rail and 1% at the sensor's supply pins, measured from those pins. Because the drops of the
-levels add, the chip's grid down to the block's pins must stay within the chip's own share. Run signoff-4 measured
-these drops on the final database of route-3:
+levels add, the chip's grid down to the block's pins must stay within the chip's own share. Run signoff-8 measured
+these drops on the final database of route-5:
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ these drops on the final database of route-3:
      - 10.10 mV (1.44%)
      - 0.73 mV (0.10%)
    * - ``VSS``
-     - 7.93 mV (1.13%)
+     - 9.08 mV (1.30%)
      - 0.86 mV (0.12%)
 
 Sensor
@@ -291,7 +291,7 @@ The sensor's outputs are valid 280 ps after ``clk`` at its pin, and its inputs n
 ``sensor_alarm`` is its alarm registered three times along the die, so it reaches the west edge exactly 3 cycles
 after the sensor raises it, for the cluster's clock stretcher. It is held low in scan shift.
 
-In run route-3 the worst slacks of the sensor's interface are these. They rest on the sensor's black-box views, so
+In run route-5 the worst slacks of the sensor's interface are these. They rest on the sensor's black-box views, so
 they are estimates.
 
 .. list-table::
@@ -302,20 +302,20 @@ they are estimates.
      - setup at SS
      - hold at FF
    * - into ``enable`` and ``threshold``
-     - +936.7 ps
-     - +24.6 ps
+     - +940.7 ps
+     - +26.8 ps
    * - out of ``droop_code``, ``temperature`` and ``alarm``
-     - +851.1 ps
-     - +228.2 ps
+     - +852.8 ps
+     - +230.8 ps
    * - alarm stage 1 to stage 2
-     - +981.0 ps
-     - +64.9 ps
+     - +996.8 ps
+     - +51.6 ps
    * - alarm stage 2 to stage 3
-     - +957.7 ps
-     - +59.3 ps
+     - +906.5 ps
+     - +68.7 ps
    * - alarm stage 3 to ``sensor_alarm``
-     - +425.9 ps
-     - +110.8 ps
+     - +448.7 ps
+     - +99.5 ps
 
 Scan
 ----
@@ -324,7 +324,7 @@ The block has nine scan chains, stitched after placement. Chains 0 to 7 run on `
 ``scan_in[i]`` and ``scan_out[i]`` on the west edge and ``scan_en`` selecting shift. Both clocks run at 100 MHz in
 shift. ``scan_en`` must be 0 in functional operation. Every scan flop takes the inverse of its scan input, so
 ``scan_out`` shows the bit shifted in inverted once per flop, and a chain of odd length inverts it. The flow writes
-the order of every chain into ``scan_chains.txt`` beside the final database. In run route-3 the chains hold these
+the order of every chain into ``scan_chains.txt`` beside the final database. In run route-5 the chains hold these
 flops:
 
 .. list-table::
@@ -405,7 +405,7 @@ The check requires every file, the same port bits in the LEF, in each Liberty mo
 different corner models, the black-box stub, and in each report its sections and its estimate line. ``make
 views-probes`` shows it refusing a missing model, a LEF that lost a pin and a timing report that lost a section.
 
-The reports of run route-3 give these slacks, which agree with run signoff-4 in func mode:
+The reports of run route-5 give these slacks, which agree with run signoff-8 in func mode:
 
 .. list-table::
    :header-rows: 1
@@ -417,31 +417,32 @@ The reports of run route-3 give these slacks, which agree with run signoff-4 in 
      - hold
    * - func
      - SS
-     - +3.4 ps
-     - +26.3 ps
+     - +1.6 ps
+     - +32.4 ps
    * - func
      - TT
-     - +165.2 ps
-     - +12.2 ps
+     - +181.8 ps
+     - +25.5 ps
    * - func
      - FF
-     - +253.9 ps
-     - +0.6 ps
+     - +275.5 ps
+     - +11.9 ps
    * - shift
      - SS
-     - +1,076.7 ps
-     - +43.4 ps
+     - +1,019.4 ps
+     - +56.2 ps
    * - shift
      - TT
-     - +1,121.2 ps
-     - +26.5 ps
+     - +1,077.3 ps
+     - +30.7 ps
    * - shift
      - FF
-     - +1,145.5 ps
-     - +16.4 ps
+     - +1,110.8 ps
+     - +18.1 ps
 
-No endpoint fails in any of them. In shift mode the reports give more hold slack at SS than sign-off does (+43.4 ps
-against +26.3 ps), and the cause of the difference has not been traced.
+No endpoint fails in any of them. In shift mode the reports give more hold slack than sign-off does at every corner
+(+56.2 ps against +32.4 ps at SS, +30.7 ps against +25.5 ps at TT and +18.1 ps against +11.9 ps at FF), and the
+cause of the difference has not been traced.
 
 Estimates
 ---------
@@ -453,7 +454,7 @@ characterized. Every figure that rests on these views is an estimate:
 * timing of every path that starts or ends at a macro pin, at every corner (the macros carry a further 10% derate),
 * the power of the macros and the IR drop computed from it. Sign-off adds the access power of each macro (1.4 mW per
   data macro, 1.0 mW per tag macro, 0.6 mW per buffer macro and 0.4 mW for the sensor) to its power on the workload,
-  so the IR analysis of run signoff-4 used 3.71 mW per data macro, 5.44 mW per tag macro, 5.08 mW per buffer macro
+  so the IR analysis of run signoff-8 used 3.71 mW per data macro, 5.44 mW per tag macro, 5.08 mW per buffer macro
   and 0.80 mW for the sensor,
 * the Liberty model of the block at its ports where a path passes a macro,
 * the area and utilization, which count the macros at their abstract sizes.
