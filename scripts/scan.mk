@@ -19,7 +19,7 @@ scan-shift:
 	@rm -f $(SCAN_DIR)/lsu.v $(SCAN_DIR)/lsu_sim.v $(SCAN_DIR)/scan_shift.vvp $(SCAN_DIR)/scan_shift.log
 	SCAN_ODB=$(SCAN_ODB) SCAN_DIR=$(SCAN_DIR) openroad -exit -no_init -no_splash -threads 2 scripts/scan_shift.tcl
 	iverilog -g2012 -s scan_shift_tb -o $(SCAN_DIR)/scan_shift.vvp \
-		scripts/scan_shift_tb.sv $(SCAN_DIR)/lsu_sim.v $(SCAN_CELLS) $(SCAN_MODELS)
+		scripts/scan_flops.sv scripts/scan_shift_tb.sv $(SCAN_DIR)/lsu_sim.v $(SCAN_CELLS) $(SCAN_MODELS)
 	timeout 1800 vvp -n $(SCAN_DIR)/scan_shift.vvp +chains=$(SCAN_CHAINS) | tee $(SCAN_DIR)/scan_shift.log
 	@grep -q "^scan-shift: 9 of 9 chains pass" $(SCAN_DIR)/scan_shift.log
 
