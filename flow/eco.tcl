@@ -163,6 +163,30 @@ for {set round 1} {$round <= $rounds} {incr round} {
 puts [format "eco.tcl: %d cells swapped, %d SLVT of %d cells (%.1f%%)" $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
 eco_report "after the setup swaps, on the same routed wires"
 
+# Swap one clock buffer and time the block again
+# Gives the worst setup and hold slack before and after the swap.
+proc trial_swap {buffer twin} {
+  set setup_before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  replace_cell $buffer $twin
+  eco_parasitics
+  return [list $setup_before [worst_slack -max] $hold_before [worst_slack -min]]
+}
+
+# Keep a trial swap in the swap list, or give the buffer its master back
+proc settle_swap {buffer twin master keep} {
+  if {$keep} {
+    set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
+    puts $swaps "[[sta::sta_to_db_inst $buffer] getName] [get_property $twin name]"
+    close $swaps
+    dict set ::swapped_cells [get_full_name $buffer] 1
+    return kept
+  }
+  replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+  eco_parasitics
+  return "taken back"
+}
+
 # Clock a failing clock gate a little later
 # A path from a core port to a load-queue gate's enable kept -1.2 ps at SS once every cell on it was SLVT (run
 # route-5). Where a failing path ends at a gate's enable, the buffer that drives the gate's clock pin goes to its
@@ -193,24 +217,10 @@ foreach buffer_name [lsort -unique $gate_clocks] {
   if {$twin eq ""} {
     continue
   }
-  set setup_before [worst_slack -max]
-  set hold_before [worst_slack -min]
-  replace_cell $buffer $twin
-  eco_parasitics
-  set setup_after [worst_slack -max]
-  set hold_after [worst_slack -min]
-  if {$setup_after > $setup_before && $hold_after >= min($hold_before, $hold_target_clock)} {
-    set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
-    puts $swaps "[[sta::sta_to_db_inst $buffer] getName] [get_property $twin name]"
-    close $swaps
-    dict set swapped_cells $buffer_name 1
-    incr clock_swaps
-    set verdict kept
-  } else {
-    replace_cell $buffer [lindex [get_lib_cells */$master] 0]
-    eco_parasitics
-    set verdict "taken back"
-  }
+  lassign [trial_swap $buffer $twin] setup_before setup_after hold_before hold_after
+  set keep [expr {$setup_after > $setup_before && $hold_after >= min($hold_before, $hold_target_clock)}]
+  set verdict [settle_swap $buffer $twin $master $keep]
+  incr clock_swaps $keep
   puts [format "eco.tcl: clock buffer %s to %s, setup %.2f to %.2f ps, hold %.2f to %.2f ps, %s" $buffer_name \
     [get_property $twin name] $setup_before $setup_after $hold_before $hold_after $verdict]
 }
@@ -290,27 +300,13 @@ foreach entry $deviations {
   if {$twin eq ""} {
     continue
   }
-  set setup_before [worst_slack -max]
-  set hold_before [worst_slack -min]
-  replace_cell $buffer $twin
-  eco_parasitics
-  set setup_after [worst_slack -max]
-  set hold_after [worst_slack -min]
+  lassign [trial_swap $buffer $twin] setup_before setup_after hold_before hold_after
   lassign [port_skew $port_clock_pins] mean_after deviations_after
   set deviation_after [lindex [lsearch -exact -inline -index 0 $deviations_after $pin_name] 1]
-  if {abs($deviation_after) < abs($deviation) && $setup_after >= min($setup_before, 0.0)
-      && $hold_after >= min($hold_before, $hold_target_clock)} {
-    set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
-    puts $swaps "[[sta::sta_to_db_inst $buffer] getName] [get_property $twin name]"
-    close $swaps
-    dict set swapped_cells $buffer_name 1
-    incr skew_swaps
-    set verdict kept
-  } else {
-    replace_cell $buffer [lindex [get_lib_cells */$master] 0]
-    eco_parasitics
-    set verdict "taken back"
-  }
+  set keep [expr {abs($deviation_after) < abs($deviation) && $setup_after >= min($setup_before, 0.0)
+    && $hold_after >= min($hold_before, $hold_target_clock)}]
+  set verdict [settle_swap $buffer $twin $master $keep]
+  incr skew_swaps $keep
   puts [format "eco.tcl: %s %.1f ps from the mean; its clock buffer %s to %s gives %.1f ps, setup %.2f, hold %.2f ps, %s" \
     $pin_name $deviation $buffer_name [get_property $twin name] $deviation_after $setup_after $hold_after $verdict]
 }
