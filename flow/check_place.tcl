@@ -10,8 +10,9 @@ proc fail {message} {
 # Load the placed database at the slow corner with the committed constraints of one mode
 set mode $::env(LSU_MODE)
 puts "check_place: mode $mode, reading $::env(RESULTS_DIR)/3_place.odb"
+source [file join [file dirname [info script]] .. scripts gclk_arc_copy.tcl]
 foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+  read_liberty [gclk_arc_copy $lib $::env(OBJECTS_DIR)/liberty_$mode]
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(LAYER_PARASITICS_FILE)
@@ -37,40 +38,36 @@ if {$unmatched > 0} {
   puts "check_place: every constraint matches"
 }
 
-# Every endpoint constrained, in func
-# In shift every clock gate's SE is held at 1, and OpenSTA passes no clock edge through such a gate, so the
-# registers behind the gates show as unconstrained there although they are not.
+# Every endpoint constrained
 estimate_parasitics -placement
-if {$mode eq "func"} {
-  sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-  set setup_log [sta::redirect_string_end]
-  puts $setup_log
-  # An endpoint that only a set_max_delay reaches (the reset synchronizers' first stages) is listed as
-  # unconstrained, yet the bound times it. Such an endpoint passes when it has a finite setup slack.
-  set listed 0
-  set bounded 0
-  set kind ""
-  foreach line [split $setup_log "\n"] {
-    if {[regexp {^Warning: There (is|are) (\d+) (.*)\.$} $line -> verb count kind]} {
-      incr listed $count
-      continue
-    }
-    if {![regexp {^\s+(\S+)$} $line -> name] || ![string match "unconstrained endpoint*" $kind]} {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && $pin ne "" && [get_property $pin slack_max] ne "INF"} {
-      puts "check_place: $name is timed by a path delay bound alone"
-      incr bounded
-    }
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_log [sta::redirect_string_end]
+puts $setup_log
+# An endpoint that only a set_max_delay reaches (the reset synchronizers' first stages) is listed as
+# unconstrained, yet the bound times it. Such an endpoint passes when it has a finite setup slack.
+set listed 0
+set bounded 0
+set kind ""
+foreach line [split $setup_log "\n"] {
+  if {[regexp {^Warning: There (is|are) (\d+) (.*)\.$} $line -> verb count kind]} {
+    incr listed $count
+    continue
   }
-  set unconstrained [expr {$listed - $bounded}]
-  if {$unconstrained > 0} {
-    fail "check_setup reports $unconstrained unconstrained or unclocked items"
-  } else {
-    puts "check_place: check_setup is clean"
+  if {![regexp {^\s+(\S+)$} $line -> name] || ![string match "unconstrained endpoint*" $kind]} {
+    continue
   }
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL" && $pin ne "" && [get_property $pin slack_max] ne "INF"} {
+    puts "check_place: $name is timed by a path delay bound alone"
+    incr bounded
+  }
+}
+set unconstrained [expr {$listed - $bounded}]
+if {$unconstrained > 0} {
+  fail "check_setup reports $unconstrained unconstrained or unclocked items"
+} else {
+  puts "check_place: check_setup is clean"
 }
 
 # Macros inside the core, on the manufacturing grid, fixed and apart

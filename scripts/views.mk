@@ -49,7 +49,8 @@ views-only:
 		echo "views: Liberty at $$corner"; \
 		$(ORFS) VIEWS_CORNER=$$corner LSU_MODE=func VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_OUT))/lsu.spef VIEWS_SDC=$(abspath $(VIEWS_OUT))/logs/lsu_no_drivers.sdc \
-			VIEWS_MODEL=$(abspath $(VIEWS_OUT))/lsu_$$corner.lib RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
+			VIEWS_MODEL=$(abspath $(VIEWS_OUT))/lsu_$$corner.lib VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_OUT))/logs/liberty \
+			RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner run > $(VIEWS_OUT)/logs/timing_$$corner.log 2>&1; \
 		test -s $(VIEWS_OUT)/lsu_$$corner.lib || { tail -20 $(VIEWS_OUT)/logs/timing_$$corner.log; exit 1; }; \
 	done
@@ -57,7 +58,8 @@ views-only:
 		echo "views: constraints in $$mode"; \
 		$(ORFS) VIEWS_CORNER=ss LSU_MODE=$$mode VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_OUT))/lsu.spef VIEWS_SDC=$(abspath $(SDC)) \
-			VIEWS_SDC_OUT=$(abspath $(VIEWS_OUT))/lsu_$$mode.sdc RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
+			VIEWS_SDC_OUT=$(abspath $(VIEWS_OUT))/lsu_$$mode.sdc VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_OUT))/logs/liberty \
+			RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
 			RUN_LOG_NAME_STEM=views_sdc_$$mode run > $(VIEWS_OUT)/logs/sdc_$$mode.log 2>&1; \
 		test -s $(VIEWS_OUT)/lsu_$$mode.sdc || { tail -20 $(VIEWS_OUT)/logs/sdc_$$mode.log; exit 1; }; \
 	done
@@ -72,7 +74,8 @@ views-reports:
 		echo "views: reports in $$mode at $$corner"; \
 		$(ORFS) VIEWS_CORNER=$$corner LSU_MODE=$$mode VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_OUT))/lsu.spef VIEWS_SDC=$(abspath $(SDC)) \
-			VIEWS_REPORTS=$(abspath $(VIEWS_REPORTS)) VIEWS_RUN='$(VIEWS_RUN)' RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
+			VIEWS_REPORTS=$(abspath $(VIEWS_REPORTS)) VIEWS_RUN='$(VIEWS_RUN)' VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_OUT))/logs/liberty \
+			RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
 			RUN_LOG_NAME_STEM=views_reports_$${mode}_$$corner run > $(VIEWS_OUT)/logs/reports_$${mode}_$$corner.log 2>&1; \
 		test -s $(VIEWS_REPORTS)/timing_$${mode}_$$corner.rpt || { tail -20 $(VIEWS_OUT)/logs/reports_$${mode}_$$corner.log; exit 1; }; \
 	done; done

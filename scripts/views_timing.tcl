@@ -10,8 +10,11 @@ set_thread_count $::env(VIEWS_THREADS)
 set cell_libs $::env([dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner])
 set macro_libs [lsearch -all -inline -not -glob $::env(ADDITIONAL_LIBS) *droop_temp_sensor*]
 set libs [concat $cell_libs $macro_libs [list $::env(SENSOR_VIEWS)/droop_temp_sensor_$corner.lib]]
+
+# Read the clock gates' libraries through copies that keep both CLK to GCLK arcs in shift mode
+source [file join [file dirname [info script]] gclk_arc_copy.tcl]
 foreach liberty $libs {
-  read_liberty $liberty
+  read_liberty [gclk_arc_copy $liberty $::env(VIEWS_LIBERTY_COPIES)]
 }
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
