@@ -4,8 +4,9 @@
 # committed constraints, and chooses cells on the failing setup paths to swap to their SLVT twins. A twin has the
 # same footprint and the same pin shapes, so the routing stays as it is and needs no rerouting; only the implant
 # layers of the GDS change. A cell is swapped only where the hold slack through it leaves room for the faster cell,
-# and the SLVT share stays under its ceiling. Cells on hold paths left under 10 ps at the fast corner then go to a
-# slower twin where the setup slack allows. The swaps are written to 5_4_eco_swaps.txt; flow/eco_apply.tcl applies
+# and the SLVT share stays under its ceiling. A net whose far loads exceed 310 ps of slew gets a faster driver and
+# slower loads. Cells on hold paths left under 10 ps at the fast corner then go to a slower twin where the setup
+# slack allows. The swaps are written to 5_4_eco_swaps.txt; flow/eco_apply.tcl applies
 # them in a session of its own, because extract_parasitics drops the router's patches from the database: written
 # from this session, run route-3's database broke minimum area and corner spacing on every metal layer.
 #
@@ -311,6 +312,122 @@ foreach entry $deviations {
     $pin_name $deviation $buffer_name [get_property $twin name] $deviation_after $setup_after $hold_after $verdict]
 }
 puts "eco.tcl: $skew_swaps clock buffers of port registers swapped"
+
+# Bring the far loads of long nets within the slew limit
+# Detailed routing can lengthen a net past what global-route repair saw: run route-6 left the far loads of a
+# 65-load drain select net at 329 ps against 320 ps at SS, where route-5 had 308 ps. The ECO adds no buffers, so
+# every net with a load over 310 ps gets its driver's faster twin, and its loads with 100 ps of setup slack their
+# slower twins, whose inputs load the net less. The swaps of a net stay only if its worst load slew falls, setup
+# does not get worse and hold stays at 10 ps or does not fall. The tighter limit holds only in this session.
+set slew_target 310
+set load_setup_floor 100
+set_max_transition $slew_target [current_design]
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco.tcl: cannot read the slew report line '$line'"
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc net_loads {driver_name} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [sta::find_pin $driver_name]] -filter "direction == input"] {
+    if {[sta::sta_to_db_pin $pin] ne "NULL"} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+proc worst_load_slew {driver_name} {
+  set worst 0.0
+  foreach pin [net_loads $driver_name] {
+    foreach edge {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $edge])}]
+    }
+  }
+  return $worst
+}
+set slew_drivers [dict create]
+foreach pin_name [slew_violators] {
+  set net [get_nets -of_objects [sta::find_pin $pin_name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1 && [sta::sta_to_db_pin $driver] ne "NULL"} {
+    dict set slew_drivers [get_full_name $driver] 1
+  }
+}
+set slew_swaps 0
+foreach driver_name [dict keys $slew_drivers] {
+  set driver_cell [sta::Pin_instance [sta::find_pin $driver_name]]
+  if {[string match *clk* [string tolower [get_full_name $driver_cell]]]} {
+    continue
+  }
+  set choices {}
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $driver_cell ref_name] -> stem flavour]} {
+    set twin [lindex [get_lib_cells -quiet */${stem}[dict get $faster_clock $flavour]] 0]
+    if {$twin ne ""} {
+      lappend choices [list $driver_cell $twin]
+    }
+  }
+  foreach load [net_loads $driver_name] {
+    set cell [sta::Pin_instance $load]
+    set setup [get_property $load slack_max]
+    if {$setup eq "" || $setup < $load_setup_floor || [dict exists $swapped_cells [get_full_name $cell]]} {
+      continue
+    }
+    if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $cell ref_name] -> stem flavour]} {
+      set twin [lindex [get_lib_cells -quiet */${stem}[dict get $slower_clock $flavour]] 0]
+      if {$twin ne ""} {
+        lappend choices [list $cell $twin]
+      }
+    }
+  }
+  if {![llength $choices]} {
+    continue
+  }
+  set slew_before [worst_load_slew $driver_name]
+  set setup_before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  set masters {}
+  foreach choice $choices {
+    lassign $choice cell twin
+    lappend masters [get_property $cell ref_name]
+    replace_cell $cell $twin
+  }
+  eco_parasitics
+  set slew_after [worst_load_slew $driver_name]
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  set keep [expr {$slew_after < $slew_before && $setup_after >= min($setup_before, 0.0)
+    && $hold_after >= min($hold_before, $hold_target_clock)}]
+  if {$keep} {
+    set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
+    foreach choice $choices {
+      lassign $choice cell twin
+      puts $swaps "[[sta::sta_to_db_inst $cell] getName] [get_property $twin name]"
+      dict set swapped_cells [get_full_name $cell] 1
+    }
+    close $swaps
+    incr slew_swaps [llength $choices]
+    set verdict kept
+  } else {
+    foreach choice $choices master $masters {
+      replace_cell [lindex $choice 0] [lindex [get_lib_cells */$master] 0]
+    }
+    eco_parasitics
+    set verdict "taken back"
+  }
+  puts [format "eco.tcl: net of %s, %d cells swapped, worst load slew %.1f to %.1f ps, setup %.2f to %.2f ps,\
+    hold %.2f to %.2f ps, %s" $driver_name [llength $choices] $slew_before $slew_after $setup_before $setup_after \
+    $hold_before $hold_after $verdict]
+}
+puts "eco.tcl: [dict size $slew_drivers] nets with a load over $slew_target ps, $slew_swaps cells swapped for slew"
 
 # Swap cells on short hold paths to their slower twins
 # Hold repair at global route pads a path only where 20 ps of setup slack stays, so extraction can leave a few hold
