@@ -298,6 +298,36 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,637 (56%)
      - 67,866
+   * - route-6
+     - d5d4089, a fresh clone built from synthesis; ECO and final stages again at 9b5b1b8
+     - routed, ECO and final database; before the ECO -48.5 ps, TNS -308 ps, hold +10.9 ps
+     - +3.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 21,637 (56%)
+     - 67,866
+   * - signoff-9
+     - d5d4089, the database of route-6 after its first ECO
+     - whole sign-off run, SIGNOFF FAIL: slew 329 ps at SS on one drain net
+     - +3.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 21,637 (56%)
+     - 67,866
+   * - signoff-10
+     - 9b5b1b8, route-6's routed database with the ECO and final stages redone
+     - ECO with the slew round, final database, whole sign-off run, SIGNOFF PASS
+     - +3.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 21,637 (56%)
+     - 67,866
 
 Records
 -------
@@ -321,5 +351,7 @@ Records
 * Rebuild from the clock tree with spread split buffers, LVT clock gates and wider repair margins: runs grt-4,
   grt-5, grt-6 and route-5, with sign-off runs signoff-7 and signoff-8.
 * Release 1.0: the release run on signoff-8's database and the hand-off views with report excerpts.
+* Clean rebuild from synthesis and the ECO's slew round: run route-6, with sign-off runs signoff-9 and signoff-10,
+  the hand-off views of release 1.1 and the shift-mode timing of the reports.
 
-``signoff.csv`` holds the main figures of run signoff-8, written by ``signoff run --record`` (``make signoff``).
+``signoff.csv`` holds the main figures of run signoff-10, written by ``signoff run --record`` (``make signoff``).

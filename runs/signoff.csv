@@ -9,11 +9,11 @@ lsu,core_area_um2,38296.3
 lsu,die_area_um2,39185.2
 lsu,excepted_endpoints,232
 lsu,exceptions,8
-lsu,hold_slack_ns,0.011895
+lsu,hold_slack_ns,0.010925
 lsu,max_delays_ns,1.25
 lsu,period_ns,1.25
-lsu,power_mw,110.705
-lsu,setup_slack_ns,0.001566
+lsu,power_mw,110.699
+lsu,setup_slack_ns,0.00359
 lsu,synth_cells,54753
 lsu,timed_endpoints,27800
-lsu,wire_length_um,754482
+lsu,wire_length_um,754506
