@@ -177,6 +177,43 @@ IR drop, from ``reports/ir.rpt`` (run signoff-10)::
 
 Paths through the SRAMs and the sensor rest on their abstract and black-box views and are estimates.
 
+Release 1.1
+-----------
+
+The release run, ``signoff run signoff/lsu.toml --release`` from the repository's root on route-6's final database
+at commit aeedf14 (the documents of this run on top of 9b5b1b8), ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release holds what ``make views`` wrote into ``build/views`` from that database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - files
+   * - layout
+     - ``lsu.gds``, and the abstract ``lsu.lef`` with the reserved M7 tracks left open
+   * - netlists
+     - ``lsu.v`` and ``lsu_pg.v`` with supply pins
+   * - parasitics
+     - ``lsu.spef``
+   * - timing models
+     - ``lsu_ss.lib``, ``lsu_tt.lib`` and ``lsu_ff.lib``
+   * - constraints
+     - ``lsu_func.sdc`` and ``lsu_shift.sdc``
+   * - sensor views
+     - the sensor's LEF, Liberty per corner and Verilog stub
+   * - reports
+     - timing per mode and corner, clock arrival, the sensor interface, and IR drop with drop maps
+
+The library copy was seen to refuse a bad input: given a copy of the kit's LVT TT sequential library in which one
+clock gate's condition was changed to ``(ENA)``, it stopped with ``has 10 clock gates and 9 conditional GCLK arcs;
+expected one each``.
+
 Pictures
 --------
 

@@ -328,6 +328,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,637 (56%)
      - 67,866
+   * - release-1.1
+     - aeedf14, the database of signoff-10
+     - ``signoff run --release``, SIGNOFF PASS (29 passed, lock and record among them); ``make views`` and its check
+     - +3.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 21,637 (56%)
+     - 67,866
 
 Records
 -------
