@@ -164,26 +164,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
 puts [format "eco.tcl: %d cells swapped, %d SLVT of %d cells (%.1f%%)" $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
 eco_report "after the setup swaps, on the same routed wires"
 
-# Swap one clock buffer and time the block again
-# Gives the worst setup and hold slack before and after the swap.
-proc trial_swap {buffer twin} {
+# Swap a group of cells and time the block again
+# Each swap is a cell, its twin and its master. Gives the worst setup and hold slack before and after the swaps.
+proc trial_swap {swaps} {
   set setup_before [worst_slack -max]
   set hold_before [worst_slack -min]
-  replace_cell $buffer $twin
+  foreach swap $swaps {
+    lassign $swap cell twin
+    replace_cell $cell $twin
+  }
   eco_parasitics
   return [list $setup_before [worst_slack -max] $hold_before [worst_slack -min]]
 }
 
-# Keep a trial swap in the swap list, or give the buffer its master back
-proc settle_swap {buffer twin master keep} {
+# Keep a trial group in the swap list, or give its cells their masters back
+proc settle_swap {swaps keep} {
   if {$keep} {
-    set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
-    puts $swaps "[[sta::sta_to_db_inst $buffer] getName] [get_property $twin name]"
-    close $swaps
-    dict set ::swapped_cells [get_full_name $buffer] 1
+    set handle [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
+    foreach swap $swaps {
+      lassign $swap cell twin
+      puts $handle "[[sta::sta_to_db_inst $cell] getName] [get_property $twin name]"
+      dict set ::swapped_cells [get_full_name $cell] 1
+    }
+    close $handle
     return kept
   }
-  replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+  foreach swap $swaps {
+    lassign $swap cell twin master
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
   eco_parasitics
   return "taken back"
 }
@@ -218,9 +227,10 @@ foreach buffer_name [lsort -unique $gate_clocks] {
   if {$twin eq ""} {
     continue
   }
-  lassign [trial_swap $buffer $twin] setup_before setup_after hold_before hold_after
+  set swap [list [list $buffer $twin $master]]
+  lassign [trial_swap $swap] setup_before setup_after hold_before hold_after
   set keep [expr {$setup_after > $setup_before && $hold_after >= min($hold_before, $hold_target_clock)}]
-  set verdict [settle_swap $buffer $twin $master $keep]
+  set verdict [settle_swap $swap $keep]
   incr clock_swaps $keep
   puts [format "eco.tcl: clock buffer %s to %s, setup %.2f to %.2f ps, hold %.2f to %.2f ps, %s" $buffer_name \
     [get_property $twin name] $setup_before $setup_after $hold_before $hold_after $verdict]
@@ -301,12 +311,13 @@ foreach entry $deviations {
   if {$twin eq ""} {
     continue
   }
-  lassign [trial_swap $buffer $twin] setup_before setup_after hold_before hold_after
+  set swap [list [list $buffer $twin $master]]
+  lassign [trial_swap $swap] setup_before setup_after hold_before hold_after
   lassign [port_skew $port_clock_pins] mean_after deviations_after
   set deviation_after [lindex [lsearch -exact -inline -index 0 $deviations_after $pin_name] 1]
   set keep [expr {abs($deviation_after) < abs($deviation) && $setup_after >= min($setup_before, 0.0)
     && $hold_after >= min($hold_before, $hold_target_clock)}]
-  set verdict [settle_swap $buffer $twin $master $keep]
+  set verdict [settle_swap $swap $keep]
   incr skew_swaps $keep
   puts [format "eco.tcl: %s %.1f ps from the mean; its clock buffer %s to %s gives %.1f ps, setup %.2f, hold %.2f ps, %s" \
     $pin_name $deviation $buffer_name [get_property $twin name] $deviation_after $setup_after $hold_after $verdict]
@@ -372,7 +383,7 @@ foreach driver_name [dict keys $slew_drivers] {
   if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $driver_cell ref_name] -> stem flavour]} {
     set twin [lindex [get_lib_cells -quiet */${stem}[dict get $faster_clock $flavour]] 0]
     if {$twin ne ""} {
-      lappend choices [list $driver_cell $twin]
+      lappend choices [list $driver_cell $twin [get_property $driver_cell ref_name]]
     }
   }
   foreach load [net_loads $driver_name] {
@@ -384,7 +395,7 @@ foreach driver_name [dict keys $slew_drivers] {
     if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $cell ref_name] -> stem flavour]} {
       set twin [lindex [get_lib_cells -quiet */${stem}[dict get $slower_clock $flavour]] 0]
       if {$twin ne ""} {
-        lappend choices [list $cell $twin]
+        lappend choices [list $cell $twin [get_property $cell ref_name]]
       }
     }
   }
@@ -392,37 +403,12 @@ foreach driver_name [dict keys $slew_drivers] {
     continue
   }
   set slew_before [worst_load_slew $driver_name]
-  set setup_before [worst_slack -max]
-  set hold_before [worst_slack -min]
-  set masters {}
-  foreach choice $choices {
-    lassign $choice cell twin
-    lappend masters [get_property $cell ref_name]
-    replace_cell $cell $twin
-  }
-  eco_parasitics
+  lassign [trial_swap $choices] setup_before setup_after hold_before hold_after
   set slew_after [worst_load_slew $driver_name]
-  set setup_after [worst_slack -max]
-  set hold_after [worst_slack -min]
   set keep [expr {$slew_after < $slew_before && $setup_after >= min($setup_before, 0.0)
     && $hold_after >= min($hold_before, $hold_target_clock)}]
-  if {$keep} {
-    set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
-    foreach choice $choices {
-      lassign $choice cell twin
-      puts $swaps "[[sta::sta_to_db_inst $cell] getName] [get_property $twin name]"
-      dict set swapped_cells [get_full_name $cell] 1
-    }
-    close $swaps
-    incr slew_swaps [llength $choices]
-    set verdict kept
-  } else {
-    foreach choice $choices master $masters {
-      replace_cell [lindex $choice 0] [lindex [get_lib_cells */$master] 0]
-    }
-    eco_parasitics
-    set verdict "taken back"
-  }
+  set verdict [settle_swap $choices $keep]
+  incr slew_swaps [expr {$keep * [llength $choices]}]
   puts [format "eco.tcl: net of %s, %d cells swapped, worst load slew %.1f to %.1f ps, setup %.2f to %.2f ps,\
     hold %.2f to %.2f ps, %s" $driver_name [llength $choices] $slew_before $slew_after $setup_before $setup_after \
     $hold_before $hold_after $verdict]

@@ -9,6 +9,7 @@ VIEWS_RESULTS ?= build/flow/results/asap7/lsu/base
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_OUT ?= build/views
 VIEWS_THREADS ?= 4
+VIEWS_LIBERTY_COPIES = $(VIEWS_OUT)/logs/liberty
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
 VIEWS_FILES = $(VIEWS_OUT)/lsu.gds $(VIEWS_OUT)/lsu.lef $(VIEWS_OUT)/lsu.v $(VIEWS_OUT)/lsu_pg.v $(VIEWS_OUT)/lsu.spef \
@@ -49,7 +50,7 @@ views-only:
 		echo "views: Liberty at $$corner"; \
 		$(ORFS) VIEWS_CORNER=$$corner LSU_MODE=func VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_OUT))/lsu.spef VIEWS_SDC=$(abspath $(VIEWS_OUT))/logs/lsu_no_drivers.sdc \
-			VIEWS_MODEL=$(abspath $(VIEWS_OUT))/lsu_$$corner.lib VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_OUT))/logs/liberty \
+			VIEWS_MODEL=$(abspath $(VIEWS_OUT))/lsu_$$corner.lib VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_LIBERTY_COPIES)) \
 			RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner run > $(VIEWS_OUT)/logs/timing_$$corner.log 2>&1; \
 		test -s $(VIEWS_OUT)/lsu_$$corner.lib || { tail -20 $(VIEWS_OUT)/logs/timing_$$corner.log; exit 1; }; \
@@ -58,7 +59,7 @@ views-only:
 		echo "views: constraints in $$mode"; \
 		$(ORFS) VIEWS_CORNER=ss LSU_MODE=$$mode VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_OUT))/lsu.spef VIEWS_SDC=$(abspath $(SDC)) \
-			VIEWS_SDC_OUT=$(abspath $(VIEWS_OUT))/lsu_$$mode.sdc VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_OUT))/logs/liberty \
+			VIEWS_SDC_OUT=$(abspath $(VIEWS_OUT))/lsu_$$mode.sdc VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_LIBERTY_COPIES)) \
 			RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
 			RUN_LOG_NAME_STEM=views_sdc_$$mode run > $(VIEWS_OUT)/logs/sdc_$$mode.log 2>&1; \
 		test -s $(VIEWS_OUT)/lsu_$$mode.sdc || { tail -20 $(VIEWS_OUT)/logs/sdc_$$mode.log; exit 1; }; \
@@ -74,7 +75,7 @@ views-reports:
 		echo "views: reports in $$mode at $$corner"; \
 		$(ORFS) VIEWS_CORNER=$$corner LSU_MODE=$$mode VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_OUT))/lsu.spef VIEWS_SDC=$(abspath $(SDC)) \
-			VIEWS_REPORTS=$(abspath $(VIEWS_REPORTS)) VIEWS_RUN='$(VIEWS_RUN)' VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_OUT))/logs/liberty \
+			VIEWS_REPORTS=$(abspath $(VIEWS_REPORTS)) VIEWS_RUN='$(VIEWS_RUN)' VIEWS_LIBERTY_COPIES=$(abspath $(VIEWS_LIBERTY_COPIES)) \
 			RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl \
 			RUN_LOG_NAME_STEM=views_reports_$${mode}_$$corner run > $(VIEWS_OUT)/logs/reports_$${mode}_$$corner.log 2>&1; \
 		test -s $(VIEWS_REPORTS)/timing_$${mode}_$$corner.rpt || { tail -20 $(VIEWS_OUT)/logs/reports_$${mode}_$$corner.log; exit 1; }; \
