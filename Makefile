@@ -36,6 +36,7 @@ all: place
 -include scripts/rtl_compare.mk
 -include scripts/views.mk
 -include scripts/pictures.mk
+-include scripts/compare.mk
 
 # Stages
 netlist:
@@ -88,12 +89,13 @@ ci:
 
 cts: place
 	@$(STAGE) cts $(RESULTS)/4_cts.odb "$(SETTINGS)" \
-		$(STAMP_DIR)/place flow/finish.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/setup.tcl $(SDC) -- \
+		$(STAMP_DIR)/place flow/finish.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_balance.tcl flow/margins.tcl \
+		flow/setup.tcl $(SDC) -- \
 		$(ORFS) do-cts
 
 grt: cts
 	@$(STAGE) grt $(RESULTS)/5_1_grt.odb "$(SETTINGS)" \
-		$(STAMP_DIR)/cts flow/finish.mk flow/grt_prepare.tcl -- \
+		$(STAMP_DIR)/cts flow/finish.mk flow/grt_prepare.tcl flow/grt_finish.tcl flow/margins.tcl -- \
 		$(ORFS) do-5_1_grt
 
 route: grt

@@ -61,13 +61,17 @@ if {[llength $leaves] == 0} {
 # Give each macro a clock buffer beside the nearest leaf buffer
 # An SRAM clock pin loads 25 fF, as much as forty flops, so hanging it on a leaf net slowed that leaf and its
 # flops. A buffer of its own, fed from the same net as the nearest leaf buffer, clocks the macro at the flops' depth.
-# The buffer starts at the macro's clock pin and detailed placement moves it into the nearest row.
+# The buffer starts at the macro's clock pin and detailed placement moves it into the nearest row. The macros are
+# taken in the order of their names: the order of database handles changes from run to run, and with it the order
+# of the new buffers in the database and the detailed route.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
-foreach inst [lsort -unique [lmap iterm $::macro_clock_pins {$iterm getInst}]] {
+set macro_names [lsort -unique [lmap iterm $::macro_clock_pins {[$iterm getInst] getName}]]
+foreach inst_name $macro_names {
+  set inst [$block findInst $inst_name]
   set pins {}
   foreach iterm $::macro_clock_pins {
-    if {[$iterm getInst] eq $inst} {
+    if {[[$iterm getInst] getName] eq $inst_name} {
       lappend pins $iterm
     }
   }
@@ -268,11 +272,25 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Balance the tree
+# The aim at SS is every clk register within 15 ps of the registers' mean arrival wherever one edit of its leaf
+# driver reaches it, and the registers that face a port well inside the 62.5 ps that the specification allows them
+# around their own mean. The insertion delay is left where the builder put it (about 450 ps on the placement
+# estimate), because only the differences count inside the block and the port budgets follow the mean. The macros'
+# own buffers are left alone: their clock pins arrive 50 to 80 ps after the registers' mean, which gives the paths
+# into the SRAMs' data pins, the block's critical paths, that much more time.
+source $::env(FLOW_DIR)/clock_balance.tcl
+read_sdc $::env(LSU_SDC_FILE)
+source $::env(FLOW_DIR)/setup.tcl
+estimate_parasitics -placement
+
 # The platform bars every xp cell, the HB delay cells too. Hold repair may use HB1xp67 here, which gives more delay
 # for its area than a BUFx2 and so needs fewer cells on the short paths.
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 
 # Repair setup and hold on the built tree
+source $::env(FLOW_DIR)/margins.tcl
+lsu_setup_margins 25
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -280,3 +298,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+lsu_setup_margins 0

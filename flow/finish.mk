@@ -13,6 +13,7 @@ export LSU_SDC_FILE := $(SDC_FILE)
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 
 # Final report and GDS
 # The kit's SRAM abstracts and the sensor's black box have no layout of their own.

@@ -14,3 +14,7 @@ puts "grt_prepare.tcl: repair keeps $::env(SLEW_MARGIN)% slew and $::env(CAP_MAR
 # global route ended with six gcells one track over in the load queue's corner (build of commit f6e8f3f) and the
 # router itself asked for 22%.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
+
+# Give the estimate-sensitive endpoints their repair margin
+source $::env(FLOW_DIR)/margins.tcl
+lsu_setup_margins 25

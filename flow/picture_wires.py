@@ -45,8 +45,8 @@ print(f"picture_wires: {len(reserved)} reserved M7 tracks, {reserved_pitch:.3f} 
 
 # Collect the wires of each metal
 wires = {}
-for name, index in metals.items():
-    wires[name] = pya.Region(top.begin_shapes_rec(index))
+for name in sorted(metals):
+    wires[name] = pya.Region(top.begin_shapes_rec(metals[name]))
     print(f"picture_wires: {wires[name].count()} shapes on {name}")
 macros = [instance.dbbox() for instance in top.each_inst()
           if instance.cell.name.startswith(("fakeram", "fakeregfile", "droop_temp_sensor"))]
@@ -65,7 +65,8 @@ for polygon in signal.each():
     counts[key] = counts.get(key, 0) + 1
 if not counts:
     raise RuntimeError("picture_wires: no signal wire on M7")
-column, row = max(counts, key=counts.get)
+# Break a tie by the lowest column and row, not by the order in which the shapes come
+column, row = max(sorted(counts), key=counts.get)
 window = pya.DBox(column * window_width, row * window_height, (column + 1) * window_width, (row + 1) * window_height)
 print(f"picture_wires: enlarged window {window}, {counts[(column, row)]} M7 signal wires")
 

@@ -24,7 +24,7 @@ else
 fi
 
 # Give the kit's RVT cell models LVT and SLVT twins
-kit_models=$(ls "$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v "$flow_home"/platforms/asap7/verilog/stdcell/empty.v 2>/dev/null)
+kit_models=$(LC_ALL=C ls "$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v "$flow_home"/platforms/asap7/verilog/stdcell/empty.v 2>/dev/null)
 if [ -z "$kit_models" ]; then
   echo "reset_x: no ASAP7 cell models under $flow_home"
   echo "RESET-X FAIL"

@@ -10,7 +10,7 @@ RTL_COMPARE_FAULT ?= u_core/u_store_port/s0_data[13]
 RTL_COMPARE_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RTL_COMPARE_RTL = $(shell sed -n 's/^ *"\(rtl\/[A-Za-z0-9_]*\.sv\)",\{0,1\}$$/\1/p' design.json)
 RTL_COMPARE_SOURCES = tb/sensor_stimulus_pkg.sv scripts/scan_flops.sv scripts/rtl_compare_tb.sv $(RTL_COMPARE_RTL) \
-	$(wildcard $(RTL_COMPARE_CELL_DIR)/asap7sc7p5t_*.v) $(RTL_COMPARE_CELL_DIR)/empty.v \
+	$(sort $(wildcard $(RTL_COMPARE_CELL_DIR)/asap7sc7p5t_*.v)) $(RTL_COMPARE_CELL_DIR)/empty.v \
 	models/fakeram_256x64.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v models/droop_temp_sensor.sv
 RTL_COMPARE_PASS = ^rtl-compare: [0-9]* cycles, [0-9]* outputs, 0 mismatches$$
 

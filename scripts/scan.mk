@@ -6,7 +6,7 @@ SCAN_CHAINS ?= $(SCAN_RESULTS)/scan_chains.txt
 SCAN_DIR ?= build/scan
 
 SCAN_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_CELLS = $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v) $(SCAN_CELL_DIR)/empty.v
+SCAN_CELLS = $(sort $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)) $(SCAN_CELL_DIR)/empty.v
 SCAN_MODELS = models/fakeram_256x64.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v \
 	tb/sensor_stimulus_pkg.sv models/droop_temp_sensor.sv
 
