@@ -57,7 +57,7 @@ floorplan: synth
 
 place: floorplan
 	@$(STAGE) place $(RESULTS)/3_place.odb "$(SETTINGS)" \
-		$(STAMP_DIR)/floorplan flow/config.mk flow/scan_stitch.tcl flow/place.tcl -- \
+		$(STAMP_DIR)/floorplan flow/config.mk flow/scan_stitch.tcl flow/place.tcl flow/spares.tcl -- \
 		$(ORFS) do-place
 
 # Flow part of CI: through placement, then the placed database against the constraints of each mode

@@ -39,6 +39,9 @@ units = [
 ]
 other_label = "Clock tree, repair buffers, resets"
 other_colour = "#b4b4b4"
+spare_label = "Spare cells"
+spare_colour = "#000000"
+spare_name = re.compile(r"^spare_g(\d+)_")
 
 # Repair buffers keep the path of the net that they drive, so they are told apart by their own name.
 repair_leaf = re.compile(r"^(hold|place|wire|rebuffer|load_slew|delaybuf|clone)\d*")
@@ -47,6 +50,7 @@ physical_master = re.compile(r"^(TAPCELL|FILLER|DECAP|VIA_|via)")
 # Sort the instances into units and macros
 unit_boxes = [[] for _ in units]
 other_boxes = []
+spare_groups = {}
 macros = []
 for instance in top.each_inst():
     master = instance.cell.name
@@ -58,6 +62,10 @@ for instance in top.each_inst():
         raise RuntimeError(f"picture_units: {name} ({master}) has no outline, its LEF was not read")
     if master.startswith(("fakeram", "fakeregfile", "droop_temp_sensor")):
         macros.append((name, master, box))
+        continue
+    spare = spare_name.match(name)
+    if spare:
+        spare_groups.setdefault(spare.group(1), []).append(box)
         continue
     unit = None
     if "/" in name and not repair_leaf.match(name.rsplit("/", 1)[1]):
@@ -75,6 +83,8 @@ for (label, colour, detail, prefixes), boxes in zip(units, unit_boxes):
     if not boxes:
         raise RuntimeError(f"picture_units: no placed cell under {', '.join(prefixes)}")
 print(f"picture_units: {len(other_boxes):6d} cells  {other_label}")
+spare_count = sum(len(boxes) for boxes in spare_groups.values())
+print(f"picture_units: {spare_count:6d} cells  {spare_label}, {len(spare_groups)} groups")
 print(f"picture_units: {len(macros):6d} macros")
 if len(macros) != 24:
     raise RuntimeError(f"picture_units: expected 23 SRAM macros and the sensor, found {len(macros)}")
@@ -120,6 +130,16 @@ for (label, colour, detail, prefixes), boxes in zip(units, unit_boxes):
     for box in boxes:
         canvas.shapes(layer).insert(box)
 
+# Draw the spare cells, each group framed so that it shows at the picture's scale
+spare_layer = new_layer(spare_colour, spare_colour)
+spare_frame_layer = new_layer(spare_colour, spare_colour, 1, 2)
+for group, boxes in sorted(spare_groups.items()):
+    frame = pya.DBox()
+    for box in boxes:
+        canvas.shapes(spare_layer).insert(box)
+        frame += box
+    canvas.shapes(spare_frame_layer).insert(frame.enlarged(1.5, 1.5))
+
 # Outline and name the macros
 macro_layer = new_layer("#f7f3e8", "#303030", 0, 2)
 sensor_layer = new_layer("#ffe0e0", "#c00000", 0, 3)
@@ -153,6 +173,8 @@ legend_top = die.bottom - 4.0
 entries = [(layer, label, detail, len(boxes))
            for layer, (label, colour, detail, prefixes), boxes in zip(unit_layers, units, unit_boxes)]
 entries.append((other_layer, other_label, "hold, place, clkbuf, reset sync", len(other_boxes)))
+if spare_groups:
+    entries.append((spare_layer, spare_label, f"spare_g*, {len(spare_groups)} groups", spare_count))
 entries.append((macro_layer, "SRAM macro", "data, tag copy, buffer copy", 23))
 entries.append((sensor_layer, "Droop and temperature sensor", "u_sensor", 1))
 rows = (len(entries) + columns - 1) // columns

@@ -8,5 +8,8 @@ repair_timing_helper -setup
 report_worst_slack -max
 report_tns
 
+# Add the spare cells once placement repair is done
+source $::env(FLOW_DIR)/spares.tcl
+
 # Connect the supplies of every cell added since the power grid
 global_connect

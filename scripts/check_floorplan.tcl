@@ -468,11 +468,22 @@ set status [catch {
   }
 
   # Check that every flop is a scan flop on a chain
+  # The spare flops are plain flops with their inputs tied low, kept off the chains until a metal-only fix uses one,
+  # so they are left out here. The spare check holds them to their plan.
+  set ::spare_plan_only 1
+  source [file join [file dirname [file normalize [info script]]] .. flow spares.tcl]
   set plain_flops 0
   set scan_flops 0
   set left_out 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      if {[regexp {^(DFF|SDF)} $master_name]} {
+        incr spare_flops
+      }
+      continue
+    }
     if {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master_name]} {
       incr plain_flops
     } elseif {[regexp {^SDF} $master_name]} {
@@ -495,7 +506,7 @@ set status [catch {
     lappend wrong "chains 0 to 7 unbalanced"
   }
   report scan_chains [expr {[llength $wrong] == 0}] \
-    "$scan_flops scan flops, chain lengths $lengths (0 to 7 on clk within 5%, 8 on pclk) [lrange $wrong 0 4]"
+    "$scan_flops scan flops, chain lengths $lengths (0 to 7 on clk within 5%, 8 on pclk), $spare_flops spare flops left out [lrange $wrong 0 4]"
 
   # Check the routing layers of signals and supplies
   set wrong {}

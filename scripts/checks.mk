@@ -45,9 +45,9 @@ CHECK_SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
 CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_IR_DIR ?= build/signoff/lsu/ir
-OWN_CHECKS = check-reset-x check-reset-x-synth check-reset-x-final check-vt check-sensor-ir check-m7-tracks
+OWN_CHECKS = check-reset-x check-reset-x-synth check-reset-x-final check-vt check-sensor-ir check-m7-tracks check-spares
 
-.PHONY: own-checks $(OWN_CHECKS) own-checks-probes
+.PHONY: own-checks $(OWN_CHECKS) own-checks-probes check-spares-probes
 
 own-checks:
 	@failed=""; \
@@ -80,6 +80,10 @@ check-sensor-ir:
 check-m7-tracks:
 	LSU_ODB=$(CHECK_FINAL_ODB) openroad -exit -no_init -no_splash scripts/check_m7_tracks.tcl
 
+# Spare cells whole, tied low and unused
+check-spares:
+	LSU_ODB=$(CHECK_FINAL_ODB) openroad -exit -no_init -no_splash scripts/check_spares.tcl
+
 # Bad inputs that the own checks must refuse, with a good input beside some, outside CI
 own-checks-probes:
 	@mkdir -p $(PROBE_DIR)
@@ -101,4 +105,25 @@ own-checks-probes:
 			echo "probe $$name: expected $$want with '$$line', got $$got" >&2; tail -5 $(PROBE_DIR)/$$name.log; exit 1; \
 		fi; \
 		echo "probe $$name: $$got, as expected: $$(grep -m1 "^$$line" $(PROBE_DIR)/$$name.log)"; \
+	done
+
+# Spare check on its own database, then on a copy without one spare and on one with a spare output wired
+check-spares-probes:
+	@mkdir -p $(PROBE_DIR)
+	@for damage in spare_missing spare_output; do \
+		LSU_DAMAGE=$$damage LSU_PLACED_ODB=$(CHECK_FINAL_ODB) LSU_DAMAGED_ODB=$(PROBE_DIR)/$$damage.odb \
+			openroad -exit -no_init -no_splash scripts/damage_placed.tcl > $(PROBE_DIR)/$$damage.damage.log 2>&1 \
+			|| { echo "probe $$damage: could not damage the database" >&2; tail -5 $(PROBE_DIR)/$$damage.damage.log; exit 1; }; \
+	done
+	@for probe in pass:spares_whole:spare_groups:$(CHECK_FINAL_ODB) \
+			fail:spare_missing:spare_groups:$(PROBE_DIR)/spare_missing.odb \
+			fail:spare_output:spare_outputs:$(PROBE_DIR)/spare_output.odb; do \
+		set -- $$(echo $$probe | tr : ' '); want=$$1; name=$$2; item=$$3; odb=$$4; \
+		line=$$(echo $$want | tr a-z A-Z); \
+		if LSU_ODB=$$odb openroad -exit -no_init -no_splash scripts/check_spares.tcl > $(PROBE_DIR)/$$name.log 2>&1; then \
+			got=pass; else got=fail; fi; \
+		if [ $$got != $$want ] || ! grep -q "^$$line  $$item:" $(PROBE_DIR)/$$name.log; then \
+			echo "probe $$name: expected $$want on $$item, got $$got" >&2; tail -8 $(PROBE_DIR)/$$name.log; exit 1; \
+		fi; \
+		echo "probe $$name: $$got, as expected: $$(grep -m1 "^$$line  $$item:" $(PROBE_DIR)/$$name.log)"; \
 	done

@@ -89,6 +89,31 @@ if {$damage eq "flip_macro"} {
   }
   puts "damage_placed: $swapped RVT cells swapped for SLVT"
 
+# Remove one spare cell
+} elseif {$damage eq "spare_missing"} {
+  set inst [$block findInst spare_g05_nand2_1]
+  if {$inst eq "NULL"} {
+    error "damage_placed: no spare_g05_nand2_1"
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  puts "damage_placed: spare_g05_nand2_1 removed"
+
+# Wire one spare's output to another spare's input
+} elseif {$damage eq "spare_output"} {
+  set driver [$block findInst spare_g05_inv_0]
+  set load [$block findInst spare_g06_inv_0]
+  if {$driver eq "NULL" || $load eq "NULL"} {
+    error "damage_placed: no spare_g05_inv_0 or spare_g06_inv_0"
+  }
+  $driver setDoNotTouch 0
+  $load setDoNotTouch 0
+  set net [odb::dbNet_create $block spare_probe]
+  [$load findITerm A] disconnect
+  [$load findITerm A] connect $net
+  [$driver findITerm Y] connect $net
+  puts "damage_placed: spare_g05_inv_0/Y drives spare_g06_inv_0/A"
+
 } else {
   error "damage_placed: unknown damage '$damage'"
 }

@@ -28,7 +28,7 @@ VIEWS_REPORT_FILES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORN
 	$(VIEWS_REPORTS)/sensor_ss.rpt $(VIEWS_REPORTS)/sensor_ff.rpt \
 	$(VIEWS_REPORTS)/ir.rpt $(VIEWS_REPORTS)/ir_VDD.png $(VIEWS_REPORTS)/ir_VSS.png
 
-.PHONY: views views-only views-reports views-check views-probes pin-table
+.PHONY: views views-only views-reports views-check views-probes pin-table spare-table
 
 views: final
 	@$(MAKE) --no-print-directory views-only
@@ -111,3 +111,8 @@ views-probes:
 pin-table:
 	PIN_TABLE_ODB=$(abspath $(VIEWS_ODB)) PIN_TABLE_OUT=doc/pin_table.rst PIN_TABLE_RUN='$(VIEWS_RUN)' \
 		openroad -exit -no_init -no_splash scripts/pin_table.tcl
+
+# Spare cell table of the integration notes, generated from the final database
+spare-table:
+	SPARE_TABLE_ODB=$(abspath $(VIEWS_ODB)) SPARE_TABLE_OUT=doc/spare_cells.rst SPARE_TABLE_RUN='$(VIEWS_RUN)' \
+		openroad -exit -no_init -no_splash scripts/spare_table.tcl
