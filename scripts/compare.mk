@@ -14,3 +14,18 @@ compare-builds:
 	@mkdir -p $(dir $(COMPARE_OUT))
 	python3 scripts/compare_builds.py $(if $(COMPARE_DEF_SECTIONS),--def-sections) --out $(COMPARE_OUT) \
 		$(COMPARE_A) $(COMPARE_B)
+
+# Clock arrival of the registers, the port registers and the macro clock pins on the tree or global-route database
+TREE_STAGE ?= 4_cts
+TREE_REPORT ?= build/compare/tree_$(TREE_STAGE).rpt
+
+.PHONY: tree-report
+
+tree-report:
+	@mkdir -p $(dir $(TREE_REPORT))
+	$(ORFS) TREE_STAGE=$(TREE_STAGE) LSU_SDC_FILE=$(CURDIR)/$(SDC) RUN_SCRIPT=$(CURDIR)/scripts/tree_report.tcl \
+		RUN_LOG_NAME_STEM=tree_report_$(TREE_STAGE) run > $(TREE_REPORT).log 2>&1 \
+		|| { tail -20 $(TREE_REPORT).log; exit 1; }
+	grep '^tree_report: ' $(TREE_REPORT).log | sed 's/^tree_report: //' > $(TREE_REPORT)
+	@test $$(grep -c ' SS \| FF ' $(TREE_REPORT)) -eq 6 || { echo "tree-report: incomplete report" >&2; exit 1; }
+	@cat $(TREE_REPORT)
