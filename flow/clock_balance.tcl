@@ -12,7 +12,8 @@ global balance_delay_cells balance_faster balance_slower balance_count balance_p
 #   early group: a delay buffer ahead of the driver (BUFx2 to BUFx6f), or the driver's slower twin
 # The target is the mean arrival of all clk registers before the edits. Each new buffer starts at its driver's place
 # and the detailed placement after timing repair moves it into a row. The edits stay away from the macros' own
-# clock buffers, so the SRAMs and the sensor keep the clocking of cts_finish.tcl.
+# clock buffers, so the SRAMs and the sensor keep the clocking of cts_finish.tcl, and the spare flops, whose
+# arrival times nothing, are not counted.
 set balance_tolerance 15.0
 set balance_passes 2
 set balance_refeed_from 40.0
@@ -26,7 +27,7 @@ proc balance_leaf_groups {} {
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]

@@ -109,6 +109,23 @@ foreach inst_name $macro_names {
 global_connect
 puts "cts_finish.tcl: $count macro clock buffers added"
 
+# Hang each spare flop on the nearest leaf net
+foreach iterm $::spare_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    lassign [[clock_driver $net] getAvgXY] ok driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+puts "cts_finish.tcl: [llength $::spare_clock_pins] spare flops hung on their nearest leaf net"
+
 # Split clock nets whose registers lie far from their driver
 # Without sink clustering the builder leaves some registers 20 um and more from their leaf buffer, and their clock
 # pins saw up to 222 ps of slew at the typical corner (run signoff-1), against 60 ps. Each group of such registers

@@ -24,6 +24,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts_prepare.tcl: [llength $::macro_clock_pins] macro clock pins taken off the clock net"
 
+# Take the spare flops' clock pins off the clock net
+# A spare flop's data input is tied, so its clock arrival times nothing, yet the builder stretched a branch to the
+# spare groups at the west edge and clocked the APB registers beside them 40 ps later (trial tree of commit 35ec2a5).
+# cts_finish.tcl hangs each on the nearest leaf net of the built tree.
+set ::spare_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  lappend ::spare_clock_pins $iterm
+  $iterm disconnect
+}
+puts "cts_prepare.tcl: [llength $::spare_clock_pins] spare flop clock pins taken off the clock net"
+
 # Give the clock gates the registers' threshold voltage
 # Synthesis maps every clock gate to the RVT gate, while the registers and the tree buffers are LVT. The worst setup
 # path of run signoff-5 ends at an RVT gate's enable, whose setup time at SS was 78.5 ps there; the kit's SS Liberty
