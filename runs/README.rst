@@ -338,6 +338,26 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,637 (56%)
      - 67,866
+   * - grt-7
+     - 31df447, a fresh clone built from synthesis, the reference for grt-8
+     - global route
+     - +15.3
+     - 0
+     - +23.1
+     - 0
+     -
+     - 21,637 (56%)
+     - 74,739 with taps
+   * - grt-8
+     - 31df447 with the fanout cap, the tree balancing and the repair margins of 9fca716
+     - global route, setup with the 25 ps repair margin on
+     - +10.5
+     - 0
+     - +18.8
+     - 0
+     -
+     - 21,527 (56%)
+     - 72,526 with taps
 
 Records
 -------
@@ -363,5 +383,6 @@ Records
 * Release 1.0: the release run on signoff-8's database and the hand-off views with report excerpts.
 * Clean rebuild from synthesis and the ECO's slew round: run route-6, with sign-off runs signoff-9 and signoff-10,
   the hand-off views of release 1.1 and the shift-mode timing of the reports.
+* Tree balancing, fanout cap and repair margins, judged at global route: runs grt-7 and grt-8.
 
 ``signoff.csv`` holds the main figures of run signoff-10, written by ``signoff run --record`` (``make signoff``).
