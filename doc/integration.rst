@@ -350,7 +350,7 @@ Spare cells
 The block carries 32 groups of spare cells, spread over its standard-cell rows, for functional fixes made in metal
 alone once the base layers are frozen. Each group contains two NAND2, a NOR2, two inverters, a buffer, an AO22 (a
 mux together with an inverter), an OAI21, an XNOR2 and a plain flop, all LVT, with a tie-low cell that holds their
-inputs at 0. The flop's clock pin is the exception and hangs on the ``clk`` tree, so the spare flops appear in timing
+inputs at 0. The flop's clock pin is the exception and hangs on the nearest leaf net of the ``clk`` tree, so the spare flops appear in timing
 and in the netlist as registers with a constant data input. Every output is open, so the spares load no net and take
 no part in the block's function or its scan chains. Every spare's name begins with ``spare_g`` and the group number.
 

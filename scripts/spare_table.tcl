@@ -80,7 +80,7 @@ puts $handle "The block contains [dict size $groups] groups of spare cells for m
 the standard-cell rows outside the macro halos and the sensor's keep-out. Half of the block's [llength $distances]\
 logic cells lie within [format %.0f [expr {double($median) / $dbu}]] um of a group centre and every one within\
 [format %.0f [expr {ceil(double($farthest) / $dbu)}]] um, measured along x and y. Every input of a spare is tied low\
-through its group's tie cell, apart from the flop's clock pin, which is on the ``clk`` tree, and every output is left\
+through its group's tie cell, apart from the flop's clock pin, which hangs on the nearest leaf net of the ``clk`` tree, and every output is left\
 open. Every cell but the flop is do-not-touch, so the flow's repair steps leave them as placed."
 puts $handle ""
 puts $handle "To use a spare in a metal-only fix, clear its do-not-touch flag first, because OpenROAD refuses to reconnect a\
