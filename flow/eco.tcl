@@ -242,8 +242,9 @@ eco_report "after the clock gate swaps, on the same routed wires"
 # Sign-off holds each clk register that a port reaches, or that reaches a port, within 62.5 ps of the mean clock
 # arrival of those registers at SS. Run route-5 left the alarm output register 62.7 ps late. A register more than
 # 60 ps from the mean gets the faster twin of the buffer that drives its clock pin if it is late, or the slower twin
-# if it is early. The swap stays only if that register's distance from the mean falls, setup does not get worse
-# and hold stays at 10 ps or does not fall.
+# if it is early. The swap stays only if that register's distance from the mean falls, no port register ends
+# farther from the mean than the farthest did before, setup does not get worse and hold stays at 10 ps or does not
+# fall.
 set skew_target 60.0
 set faster_clock {R L L SL}
 set port_names [dict create]
@@ -293,30 +294,47 @@ foreach entry $deviations {
   if {[llength $driver] != 1} {
     continue
   }
-  set buffer [sta::Pin_instance $driver]
-  set buffer_name [get_full_name $buffer]
-  set master [get_property $buffer ref_name]
-  if {![regexp {^(BUF.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
-    continue
-  }
   if {$deviation > 0} {
     set table $faster_clock
   } else {
     set table $slower_clock
   }
-  if {![dict exists $table $flavour]} {
+
+  # Take the nearest buffer up the register's clock path that has a twin in the wanted direction
+  # The tree's balancing gives many late leaf buffers their SLVT twin already, so the buffer that feeds such a leaf
+  # is tried next, up to three levels, and never past a clock gate.
+  set buffer ""
+  set twin ""
+  for {set level 0} {$level < 3 && [llength $driver] == 1} {incr level} {
+    set candidate [sta::Pin_instance $driver]
+    set master [get_property $candidate ref_name]
+    if {![regexp {^(BUF.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+      break
+    }
+    if {[dict exists $table $flavour] && [dict get $table $flavour] ne $flavour} {
+      set twin [lindex [get_lib_cells -quiet */${stem}[dict get $table $flavour]] 0]
+      if {$twin ne ""} {
+        set buffer $candidate
+        break
+      }
+    }
+    set input [sta::find_pin "[get_full_name $candidate]/A"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
+  if {$buffer eq ""} {
     continue
   }
-  set twin [lindex [get_lib_cells -quiet */${stem}[dict get $table $flavour]] 0]
-  if {$twin eq ""} {
-    continue
-  }
+  set buffer_name [get_full_name $buffer]
+  set master [get_property $buffer ref_name]
   set swap [list [list $buffer $twin $master]]
+  lassign [port_skew $port_clock_pins] mean_before deviations_before
   lassign [trial_swap $swap] setup_before setup_after hold_before hold_after
   lassign [port_skew $port_clock_pins] mean_after deviations_after
   set deviation_after [lindex [lsearch -exact -inline -index 0 $deviations_after $pin_name] 1]
-  set keep [expr {abs($deviation_after) < abs($deviation) && $setup_after >= min($setup_before, 0.0)
-    && $hold_after >= min($hold_before, $hold_target_clock)}]
+  set worst_before [tcl::mathfunc::max {*}[lmap entry $deviations_before {expr {abs([lindex $entry 1])}}]]
+  set worst_after [tcl::mathfunc::max {*}[lmap entry $deviations_after {expr {abs([lindex $entry 1])}}]]
+  set keep [expr {abs($deviation_after) < abs($deviation) && $worst_after <= $worst_before
+    && $setup_after >= min($setup_before, 0.0) && $hold_after >= min($hold_before, $hold_target_clock)}]
   set verdict [settle_swap $swap $keep]
   incr skew_swaps $keep
   puts [format "eco.tcl: %s %.1f ps from the mean; its clock buffer %s to %s gives %.1f ps, setup %.2f, hold %.2f ps, %s" \
