@@ -358,6 +358,26 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      -
      - 21,527 (56%)
      - 72,526 with taps
+   * - route-8
+     - 5ccbdfb (synthesis at 9fca716, placement at 35ec2a5, tree from 3cf186a, the same stage inputs), a fresh clone
+     - global route, with the 25 ps repair margin on; detailed route running
+     - -2.1
+     - 0
+     - +9.2
+     - 0
+     -
+     - 21,695 (57%)
+     - 74,884 with taps
+   * - route-9
+     - 5ccbdfb, a second fresh clone (synthesis at 35ec2a5)
+     - global route, the same DEF and route guides as route-8; detailed route waits for route-8's
+     - -2.1
+     - 0
+     - +9.2
+     - 0
+     -
+     - 21,695 (57%)
+     - 74,884 with taps
 
 Records
 -------
@@ -384,5 +404,6 @@ Records
 * Clean rebuild from synthesis and the ECO's slew round: run route-6, with sign-off runs signoff-9 and signoff-10,
   the hand-off views of release 1.1 and the shift-mode timing of the reports.
 * Tree balancing, fanout cap and repair margins, judged at global route: runs grt-7 and grt-8.
+* Release 1.2 builds, repeat, tree balancing, repair margins and spare cells: runs route-8 and route-9.
 
 ``signoff.csv`` holds the main figures of run signoff-10, written by ``signoff run --record`` (``make signoff``).

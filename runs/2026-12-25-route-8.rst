@@ -1,0 +1,148 @@
+Release 1.2 builds: repeat, tree balancing, repair margins and spare cells
+==========================================================================
+
+Runs route-8 and route-9 built the block twice from synthesis, each in a fresh clone with an empty HOME running
+``make signoff`` on 8 threads. Both clones ran synthesis and the floorplan at commit 9fca716 or 35ec2a5 and were
+moved to commit 3cf186a before the tree stage, and to 5ccbdfb before the ECO; every stage's inputs had the same
+content in both, which the content stamps showed by keeping the earlier stages. Commit 5ccbdfb holds the flow of
+3cf186a with the ECO's port-skew round of 5ccbdfb. The stages up to global route of both builds ran side by side;
+the detailed routes ran one after the other, because each needs about 25 GB.
+
+Changes in these builds, against release 1.1:
+
+* ``flow/cts_finish.tcl`` creates the macros' clock buffers in the order of the macros' names. The order of database
+  handles had changed from run to run and with it the detailed route (route-5 against route-6).
+* Every data net is capped at 32 loads (``flow/setup.tcl``).
+* ``flow/clock_balance.tcl`` balances the leaf groups of the clk tree before the tree's repair.
+* ``flow/margins.tcl`` gives the macros' and the clock gates' clock pins 25 ps of extra setup uncertainty during the
+  tree and global-route repairs only.
+* 32 spare-cell groups (352 cells) are placed after placement repair (``flow/spares.tcl``), and the spare flops hang
+  on the nearest leaf net once the tree is built.
+* The ECO's port-skew round may swap the buffer that feeds a port register's leaf, up to three levels.
+
+Repeatability
+-------------
+
+``make compare-builds COMPARE_B=<route-9's build folder>`` in route-8's clone compared the two builds' stage
+outputs. Where an ODB differed, DEFs and route guides written from both with ``write_def`` and ``write_guides`` were
+compared as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 16 30
+
+   * - stage
+     - output
+     - route-8
+     - route-9
+     - result
+   * - synthesis
+     - ``1_2_yosys.v``
+     - 8d8ac3380a87
+     - e9eafd35847b
+     - equal but for the Yosys banner and the clone's folder in 5,634 source attributes
+   * - synthesis
+     - ``1_synth.odb``
+     - 7688b0196cbf
+     - 7688b0196cbf
+     - equal
+   * - floorplan
+     - ``2_floorplan.odb``
+     - 07aeddf75653
+     - 07aeddf75653
+     - equal
+   * - placement
+     - ``3_place.odb``, ``scan_chains.txt``
+     - 2aeb5e17dac7, fa9a8449428a
+     - 2aeb5e17dac7, fa9a8449428a
+     - equal
+   * - tree
+     - ``4_cts.odb``
+     - f8a803b4bad9
+     - 23040416f7a8
+     - 76 bytes of 40 MB differ; the DEFs written from both are the same file
+   * - tree
+     - ``4_cts.sdc``
+     - bc5c084db50d
+     - a42561103c21
+     - the same lines; two ``set_timing_derate`` lines of the SRAM macro come out in another order
+   * - global route
+     - ``5_1_grt.odb``
+     - 6da10aeefaa6
+     - f933d5a4dc4d
+     - differs (36 bytes shorter in route-9); DEFs and route guides written from both are the same files, and so are
+       the guides, the preferred pin access points and the net flags read in storage order
+   * - global route
+     - ``5_1_grt.sdc``
+     - dcf3537fc2f3
+     - dcf3537fc2f3
+     - equal
+
+Every figure of the flow's metrics up to global route is the same in both (worst setup and hold after placement,
+tree and global route, overflow 0). The two ODB files hold something outside the layout, the guides and the access
+points that comes out in a different order or form, probably the timer's or the router's own bookkeeping, as the
+SDC's derate order does; which field it is was not found. Whether the detailed router gives the same route from the
+two global-route databases is the next comparison.
+
+Clock tree
+----------
+
+From ``make tree-report`` on route-8 (late arrival at SS and early arrival at FF on the flow's estimate, with the
+constraints' 5% derate; "off mean" is the largest distance from the group's own mean)::
+
+   4_cts  group                   pins      min      max     mean   spread off mean
+          registers SS            5485    398.3    524.7    433.5    126.3     91.2
+          port registers SS       2252    413.0    512.0    439.2     99.0     72.8
+          macro clock pins SS       24    464.0    547.2    503.5     83.2     43.8
+          registers FF            5485    193.0    280.3    217.3     87.3     63.0
+          port registers FF       2252    206.8    268.8    220.3     62.0     48.5
+          macro clock pins FF       24    235.0    288.5    259.1     53.6     29.5
+   5_1_grt
+          registers SS            5485    413.2    577.7    455.6    164.5    122.1
+          port registers SS       2252    429.5    556.4    460.9    126.9     95.5
+          macro clock pins SS       24    488.4    603.0    536.9    114.6     66.1
+          registers FF            5485    198.3    318.7    229.7    120.4     89.0
+          port registers FF       2252    213.9    299.9    232.4     86.0     67.5
+          macro clock pins FF       24    249.1    330.1    280.3     80.9     49.8
+
+The balancing printed::
+
+   clock_balance.tcl: before balancing, target 427.4 ps, 5453 registers from 357.5 to 518.3 ps (mean 427.4),
+     group means from 357.5 to 518.1 ps
+   clock_balance.tcl: after 584 edits, 5453 registers from 396.4 to 525.2 ps (mean 434.5), group means from 396.4
+     to 525.1 ps
+
+The latest registers are the APB, alarm and gathering-buffer age registers at the west edge. Their leaf buffers
+hang on ``clknet_5_27_0_clk_regs`` and ``clknet_3_6_0_clk_regs``, and one split buffer 90 um away on the same net
+(``clksplit_17``) loads it with the long wire. No single edit of their leaf buffer reached them, so the port
+registers stay 72.8 ps off their mean at the tree, where the aim was 52.5 ps. With the spare cells, placement put
+these registers farther out than in trial grt-8 (44.0 ps at global route there).
+
+A later edit of the balancing, a new BUFx12 two levels up the tree for any group more than 40 ps late, took the port
+registers from 72.8 to 50.9 ps off their mean when run on route-8's repaired tree in a scratch session (146 edits,
+11 of them lifts). It is committed after these builds (see the README) and has not been built.
+
+Routing
+-------
+
+Route-8's global route ended with no overflow after extra iterations of the router, and the flow's metrics read
+-2.1 ps of setup (with the 25 ps margin on the macros' and clock gates' clock pins still on) and +9.2 ps of hold.
+The tree and global-route repairs inserted 276 and 260 hold buffers; the tree's hold repair stopped at -27 ps
+(RSZ-0064) on a scan hop from the APB status channel into ``u_apb/alarm_seen``, whose capture clock is one of the
+late west-edge groups (80 ps after the launch at FF), and global route's repair cleared it.
+
+The detailed router started from more violations than route-6's::
+
+   [INFO DRT-0199]   Number of violations = 33146.
+   [INFO DRT-0199]   Number of violations = 6980.
+   [INFO DRT-0199]   Number of violations = 5417.
+
+Those are the first three passes, about 35 minutes each. The cells added by the balancing, the hold repair and the
+spares sit among the existing rows, and the global router needed extra passes to clear its overflow.
+
+Not checked yet
+---------------
+
+At the time of this record route-8 was still in detailed routing. Its ECO, final stage, sign-off run, the
+comparison of estimate and extraction, the views and the pictures, and route-9's detailed route, are not in this
+record yet.
