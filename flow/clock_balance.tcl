@@ -8,7 +8,9 @@ global balance_delay_cells balance_faster balance_slower balance_count balance_p
 # 31df447 the leaf groups' mean arrivals at SS ran from 385 to 530 ps around a mean of 448 ps. Each leaf driver (the
 # buffer or clock gate that drives register clock pins) is taken in turn, latest or earliest first, and the one edit
 # that brings its group's mean arrival closest to the target is kept, if it brings it closer:
-#   late group:  the driver's faster twin, or a buffer driver fed one level further up, never past a clock gate
+#   late group:  the driver's faster twin, a split buffer fed one level further up, or, for a group over 40 ps late,
+#                a new BUFx12 beside the driver two levels up that feeds the group's driver over the long wire;
+#                never past a clock gate
 #   early group: a delay buffer ahead of the driver (BUFx2 to BUFx6f), or the driver's slower twin
 # The target is the mean arrival of all clk registers before the edits. Each new buffer starts at its driver's place
 # and the detailed placement after timing repair moves it into a row. The edits stay away from the macros' own
@@ -72,6 +74,18 @@ proc balance_input {inst} {
   return [$inst findITerm A]
 }
 
+# Give a name that no instance or net of the block has yet
+proc balance_name {kind} {
+  set block [ord::get_db_block]
+  while {[$block findInst balance_${kind}_$::balance_count] ne "NULL" ||
+         [$block findNet clknet_balance_${kind}_$::balance_count] ne "NULL"} {
+    incr ::balance_count
+  }
+  set name balance_${kind}_$::balance_count
+  incr ::balance_count
+  return $name
+}
+
 # Apply an edit to a leaf driver and give back what undoes it
 proc balance_apply {inst edit} {
   lassign $edit kind value
@@ -85,8 +99,7 @@ proc balance_apply {inst edit} {
       return [list twin $old]
     }
     delay {
-      set name balance_delay_$::balance_count
-      incr ::balance_count
+      set name [balance_name delay]
       set block [ord::get_db_block]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $value] $name]
       set net [odb::dbNet_create $block clknet_$name]
@@ -101,6 +114,37 @@ proc balance_apply {inst edit} {
       global_connect
       balance_estimate [list $input_net $net]
       return [list undelay $name]
+    }
+    lift {
+      lassign $value upstream where
+      set name [balance_name lift]
+      set block [ord::get_db_block]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+      set net [odb::dbNet_create $block clknet_$name]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      lassign $where x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      global_connect
+      balance_estimate [list $input_net $net $upstream]
+      return [list unlift [list $name $input_net]]
+    }
+    unlift {
+      lassign $value name old_net
+      set block [ord::get_db_block]
+      set buffer [$block findInst $name]
+      set upstream [[$buffer findITerm A] getNet]
+      set net [[$buffer findITerm Y] getNet]
+      $input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $input connect $old_net
+      balance_estimate [list $upstream $old_net]
+      return {}
     }
     refeed {
       $input disconnect
@@ -192,6 +236,28 @@ proc balance_edits {inst deviation} {
       }
     }
   }
+  if {$late && $deviation > $::balance_refeed_from} {
+    # Drive the group from a new buffer beside the driver two levels up
+    # The latest groups sit at the west edge, up to 90 um from the leaf-level net that feeds them, and that wire slowed
+    # every other group on the net as well (port registers 72.8 ps after their mean on route-8's tree). A buffer of
+    # their own up the tree takes the wire off the shared net.
+    set net [[balance_input $inst] getNet]
+    set top ""
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [clock_driver $net]
+      if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set top [$driver getInst]
+      set net [[$top findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$level == 2 && $net ne "NULL"} {
+      lappend edits [list lift [list $net [$top getLocation]]]
+    }
+  }
   if {!$late} {
     foreach cell $::balance_delay_cells {
       lappend edits [list delay $cell]
@@ -252,6 +318,8 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
       set judged $pins
       if {$kind eq "refeed"} {
         set judged [balance_subtree $value]
+      } elseif {$kind eq "lift"} {
+        set judged [balance_subtree [lindex $value 0]]
       }
       set cost_before [balance_cost $judged]
       set undo [balance_apply $inst $edit]
@@ -273,6 +341,8 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     lassign $best kind value
     if {$kind eq "refeed"} {
       set value "fed from [$value getName]"
+    } elseif {$kind eq "lift"} {
+      set value "from [[lindex $value 0] getName]"
     }
     puts [format "clock_balance.tcl: %s (%d registers) %+.1f to %+.1f ps, %s %s" $name [llength $pins] $before \
       $best_after $kind $value]
