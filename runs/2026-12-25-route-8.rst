@@ -140,9 +140,59 @@ The detailed router started from more violations than route-6's::
 Those are the first three passes, about 35 minutes each. The cells added by the balancing, the hold repair and the
 spares sit among the existing rows, and the global router needed extra passes to clear its overflow.
 
+The router reached 0 violations after 2 hours 1 minute, at a peak of 28.6 GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 2:01:09[h:]min:sec. CPU time: user 52130.85 sys 1035.74 (731%). Peak memory: 28585076KB.
+
+ECO
+---
+
+Timed on its own extraction of the routed wires, in func with ``scan_en`` free, the ECO read before its swaps::
+
+   eco.tcl: before the swaps, on the routed wires
+   worst slack max -53.34
+   worst slack min 1.90
+   tns max -547.3
+
+So the block did not close before the ECO: -53.3 ps of setup at SS against the aim of 0 ps, and +1.9 ps of hold at
+FF against 10 ps. That is no better than route-6 (-48.5 ps). The repair margins of 25 ps on the macros' and clock
+gates' clock pins and the fanout cap did not close the gap between estimate and extraction; the comparison of the
+two on this build is below once it is in. The slew target was met without the ECO: no net had a load over 310 ps,
+where route-6 had needed 76 swaps on two drain select nets.
+
+.. list-table:: ECO swaps by round, route-8
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - round
+     - swaps
+     - result
+   * - setup, to SLVT
+     - 222
+     - one round cleared the 36 failing endpoints; setup +2.53 ps, SLVT share 21.4%
+   * - clock buffers of failing clock gates
+     - 0
+     - no failing path left at a gate
+   * - port registers more than 60 ps from their mean
+     - 1
+     - ``u_gather/age_cycles[4]`` 64.1 ps late; its leaf's feeding buffer ``clkbuf_5_27_0_clk_regs`` to SLVT gave
+       52.3 ps (the leaf itself was SLVT already)
+   * - slew
+     - 0
+     - no load over 310 ps
+   * - hold, to a slower twin
+     - 8
+     - hold +1.9 to +10.42 ps
+   * - total
+     - 231
+     - setup +2.53 ps, hold +10.42 ps on the ECO's extraction
+
+The ECO's swap list has 223 SLVT and 8 RVT masters.
+
 Not checked yet
 ---------------
 
-At the time of this record route-8 was still in detailed routing. Its ECO, final stage, sign-off run, the
-comparison of estimate and extraction, the views and the pictures, and route-9's detailed route, are not in this
-record yet.
+At the time of this record route-8's final stage was running. Its sign-off run, the comparison of estimate and
+extraction, the views, the pictures and the spare table, and route-9's detailed route (started after route-8's), are
+not in this record yet.

@@ -360,17 +360,17 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 72,526 with taps
    * - route-8
      - 5ccbdfb (synthesis at 9fca716, placement at 35ec2a5, tree from 3cf186a, the same stage inputs), a fresh clone
-     - global route, with the 25 ps repair margin on; detailed route running
-     - -2.1
+     - routed and ECO; before the ECO -53.3 ps, TNS -547 ps, hold +1.9 ps; global route -2.1 ps with the margin on
+     - +2.5
      - 0
-     - +9.2
+     - +10.4
      - 0
-     -
-     - 21,695 (57%)
-     - 74,884 with taps
+     - 0
+     - 21,695 (57%) at global route
+     - 74,884 with taps at global route
    * - route-9
      - 5ccbdfb, a second fresh clone (synthesis at 35ec2a5)
-     - global route, the same DEF and route guides as route-8; detailed route waits for route-8's
+     - global route, the same DEF and route guides as route-8; detailed route running after route-8's
      - -2.1
      - 0
      - +9.2
