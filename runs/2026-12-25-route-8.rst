@@ -158,7 +158,7 @@ Timed on its own extraction of the routed wires, in func with ``scan_en`` free, 
 So the block did not close before the ECO: -53.3 ps of setup at SS against the aim of 0 ps, and +1.9 ps of hold at
 FF against 10 ps. That is no better than route-6 (-48.5 ps). The repair margins of 25 ps on the macros' and clock
 gates' clock pins and the fanout cap did not close the gap between estimate and extraction; the comparison of the
-two on this build is below once it is in. The slew target was met without the ECO: no net had a load over 310 ps,
+two on this build is below. The slew target was met without the ECO: no net had a load over 310 ps,
 where route-6 had needed 76 swaps on two drain select nets.
 
 .. list-table:: ECO swaps by round, route-8
@@ -190,9 +190,97 @@ where route-6 had needed 76 swaps on two drain select nets.
 
 The ECO's swap list has 223 SLVT and 8 RVT masters.
 
+Estimate against extraction
+---------------------------
+
+``scripts/estimate_vs_extraction`` compared route-8's global-route estimate (``5_1_grt.odb``, the committed
+constraints, no repair margin) with the ECO's extraction of the routed block before its swaps, as in the record of
+route-3. The tables are in ``estimate-route-8_paths.csv``, ``_layers.csv`` and ``_fit.csv``::
+
+   estimate_vs_extraction.py: estimate WNS 22.666646428226034 TNS 0.0, extracted WNS -53.34399610034161 TNS -547.272118700189
+
+The gap is 76 ps, and it lies almost all on the paths into the data SRAMs' write-data pins. Of the 100 worst
+endpoints, the 22 at ``wd_in`` pins move by -47.8 ps on average (-24.2 ps of wire, -24.3 ps of clock, +0.6 ps of
+cells); the other 78 move by -2.0 ps. The clock part says that the SRAMs' clock pins arrive earlier, against the
+launching registers, once extracted: the estimate puts 15% more capacitance and resistance on the clock nets than
+extraction finds (6,510 against 5,590 fF, 1.53 against 1.30 Mohm over 1,729 nets), and the macros' clock buffers
+hang on long feeder wires, so their error is the largest. The 25 ps repair margin on those pins covered about half
+of the total. The worst eight paths (ps; a negative part means extraction is worse):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 8 8 8 8 8
+
+   * - endpoint
+     - startpoint
+     - global route
+     - extracted
+     - wire
+     - cell
+     - clock
+   * - ``g_bank[0].g_way[0].u_data/u_macro/wd_in[23]``
+     - ``u_drain/g_register[1].entry_index[1]$_DFF_P_/QN``
+     - 22.86
+     - -53.34
+     - -26.14
+     - -10.68
+     - -39.38
+   * - ``g_bank[0].g_way[1].u_data/u_macro/wd_in[29]``
+     - ``u_drain/g_register[1].entry_index[1]$_DFF_P_/QN``
+     - 40.25
+     - -39.06
+     - -22.42
+     - -17.16
+     - -39.73
+   * - ``g_bank[0].g_way[3].u_data/u_macro/wd_in[23]``
+     - ``u_drain/g_register[1].entry_index[1]$_DFF_P_/QN``
+     - 24.13
+     - -32.22
+     - -29.43
+     - -7.37
+     - -19.56
+   * - ``g_bank[0].g_way[0].u_data/u_macro/wd_in[29]``
+     - ``u_drain/g_register[1].entry_index[1]$_DFF_P_/QN``
+     - 48.63
+     - -30.24
+     - -22.43
+     - -17.07
+     - -39.38
+   * - ``g_bank[0].g_way[1].u_data/u_macro/wd_in[15]``
+     - ``u_drain/g_register[1].entry_index[1]$_DFF_P_/QN``
+     - 38.80
+     - -29.65
+     - -29.67
+     - 0.95
+     - -39.73
+   * - ``g_bank[0].g_way[0].u_data/u_macro/wd_in[15]``
+     - ``u_drain/g_register[1].entry_index[1]$_DFF_P_/QN``
+     - 44.77
+     - -23.48
+     - -29.73
+     - 0.86
+     - -39.38
+   * - ``g_bank[0].g_way[0].u_data/u_macro/wd_in[54]``
+     - ``u_tag_write/update_valid$_SDFF_PN0_/QN``
+     - 38.39
+     - -20.31
+     - -20.73
+     - -6.21
+     - -31.76
+   * - ``g_bank[0].g_way[0].u_data/u_macro/wd_in[40]``
+     - ``u_tag_write/update_valid$_SDFF_PN0_/QN``
+     - 34.24
+     - -19.12
+     - -17.80
+     - -3.80
+     - -31.76
+
+All eight end at bank 0, whose ways 0 and 2 face the west edge with their pins away from the drain's channel. A
+next attempt has two clear targets: the clock estimate of the macros' feeder nets (or a margin of about 50 ps on the
+data SRAMs' clock pins alone), and the wire to bank 0's pins from the drain's write-data registers.
+
 Not checked yet
 ---------------
 
-At the time of this record route-8's final stage was running. Its sign-off run, the comparison of estimate and
-extraction, the views, the pictures and the spare table, and route-9's detailed route (started after route-8's), are
+At the time of this record route-8's final stage was running. Its sign-off run, the views, the pictures and the spare table, and route-9's detailed route (started after route-8's), are
 not in this record yet.
