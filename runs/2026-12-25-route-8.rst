@@ -279,8 +279,60 @@ All eight end at bank 0, whose ways 0 and 2 face the west edge with their pins a
 next attempt has two clear targets: the clock estimate of the macros' feeder nets (or a margin of about 50 ps on the
 data SRAMs' clock pins alone), and the wire to bank 0's pins from the drain's write-data registers.
 
+Sign-off
+--------
+
+``make signoff`` in route-8's clone then ran the final stage and sign-off (run signoff-11)::
+
+   PASS  slack        36 of 36 items passed, 236 s
+   PASS  electrical   13 of 13 items passed, 231 s
+   PASS  clocks       16 of 16 items passed, 1152 s
+   PASS  drc          3 of 3 items passed, 922 s
+   PASS  lvs          7 of 7 items passed, 315 s
+   SIGNOFF PASS lsu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   own-checks: all passed
+   scan-shift: 9 of 9 chains pass
+
+The spare check passed on the final database (32 groups of 11 cells, 608 inputs on their tie nets, 320 outputs
+open, no spare flop on a chain), and sign-off's equivalence, structure, LVS and gate simulation passed with the
+spares in, with no entry for them in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure (sign-off's own)
+     - signoff-10 (route-6, release 1.1)
+     - signoff-11 (route-8)
+   * - setup at SS, TT, FF (ps)
+     - +3.6, +180.5, +274.9
+     - +2.5, +187.7, +276.7
+   * - hold at SS, TT, FF (ps)
+     - +33.5, +25.0, +10.9
+     - +16.7, +15.3, +10.4
+   * - port-register skew, clock skew at SS (ps)
+     - 55.6
+     - 56.4, 112.9
+   * - clock-pin slew at TT, mean clk insertion at SS (ps)
+     - 40.4
+     - 39.6, 397.7
+   * - SLVT share
+     - 20.60%
+     - 21.38%
+   * - placed cells, cell area
+     - 67,866, 8,183 um2
+     - 68,011, 8,240 um2
+   * - wire, vias
+     - 754,506 um
+     - 766,466 um, 838,796
+   * - power at TT, IR drop
+     - 110.7 mW, 1.44%
+     - 111.2 mW, 1.44%
+
+``runs/signoff.csv`` now holds signoff-11's figures.
+
 Not checked yet
 ---------------
 
-At the time of this record route-8's final stage was running. Its sign-off run, the views, the pictures and the spare table, and route-9's detailed route (started after route-8's), are
-not in this record yet.
+At the time of this record ``make rtl-compare`` on route-8 was running, and the views, the release run, the pictures,
+the spare table and route-9's detailed route (started after route-8's) were not in yet.

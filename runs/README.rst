@@ -368,6 +368,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,695 (57%) at global route
      - 74,884 with taps at global route
+   * - signoff-11
+     - 5ccbdfb, the database of route-8
+     - whole sign-off run with ``--record``, SIGNOFF PASS (27 passed); own checks and scan shift pass
+     - +2.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 21,494 (56.6%)
+     - 68,011
    * - route-9
      - 5ccbdfb, a second fresh clone (synthesis at 35ec2a5)
      - global route, the same DEF and route guides as route-8; detailed route running after route-8's
@@ -406,4 +416,4 @@ Records
 * Tree balancing, fanout cap and repair margins, judged at global route: runs grt-7 and grt-8.
 * Release 1.2 builds, repeat, tree balancing, repair margins and spare cells: runs route-8 and route-9.
 
-``signoff.csv`` holds the main figures of run signoff-10, written by ``signoff run --record`` (``make signoff``).
+``signoff.csv`` holds the main figures of run signoff-11, written by ``signoff run --record`` (``make signoff``).

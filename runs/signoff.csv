@@ -4,16 +4,16 @@ lsu,bench_inv_ack_latency_cycles,4
 lsu,bench_load_hit_latency_cycles,4
 lsu,bench_load_hits_per_kcycle,2000
 lsu,bench_stores_per_kcycle,1000
-lsu,cell_area_um2,8182.86
+lsu,cell_area_um2,8240.48
 lsu,core_area_um2,38296.3
 lsu,die_area_um2,39185.2
 lsu,excepted_endpoints,232
 lsu,exceptions,8
-lsu,hold_slack_ns,0.010925
+lsu,hold_slack_ns,0.01042
 lsu,max_delays_ns,1.25
 lsu,period_ns,1.25
-lsu,power_mw,110.699
-lsu,setup_slack_ns,0.00359
+lsu,power_mw,111.22
+lsu,setup_slack_ns,0.00251
 lsu,synth_cells,54753
 lsu,timed_endpoints,27800
-lsu,wire_length_um,754506
+lsu,wire_length_um,766466
