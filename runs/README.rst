@@ -376,7 +376,7 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - +10.4
      - 0
      - 0
-     - 21,494 (56.6%)
+     - 21,695 (56.6%)
      - 68,011
    * - route-9
      - 5ccbdfb, a second fresh clone (synthesis at 35ec2a5)
