@@ -331,8 +331,25 @@ spares in, with no entry for them in the sign-off configuration.
 
 ``runs/signoff.csv`` now holds signoff-11's figures.
 
+Pictures
+--------
+
+The spare groups are the framed black cells.
+
+.. image:: img/route-8-units.png
+   :width: 600
+   :alt: final placement of run route-8, cells coloured by unit, with the 32 spare-cell groups framed
+
+.. image:: img/route-8-wires.png
+   :width: 600
+   :alt: M5 to M7 wiring of run route-8 with an enlarged window on the reserved M7 tracks
+
+The spare table of the integration notes was written from route-8's final database with ``make spare-table
+VIEWS_RUN=route-8``: the median logic cell lies 15.1 um from a group and none more than 43.1 um.
+
 Not checked yet
 ---------------
 
-At the time of this record ``make rtl-compare`` on route-8 was running, and the views, the release run, the pictures,
-the spare table and route-9's detailed route (started after route-8's) were not in yet.
+``make rtl-compare`` passed on route-8 (5,000 cycles, 510 outputs, 0 mismatches), and ``make signoff`` ended
+``signoff: every step passed``. At the time of this record the views, the release run and route-9's detailed route
+(started after route-8's) were not in yet.
