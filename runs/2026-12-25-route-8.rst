@@ -331,6 +331,16 @@ spares in, with no entry for them in the sign-off configuration.
 
 ``runs/signoff.csv`` now holds signoff-11's figures.
 
+Release run
+-----------
+
+``signoff run signoff/lsu.toml --release`` from the repository's root at commit 22cf648 (documents on top of
+5ccbdfb), on route-8's final database, ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Pictures
 --------
 
@@ -351,5 +361,5 @@ Not checked yet
 ---------------
 
 ``make rtl-compare`` passed on route-8 (5,000 cycles, 510 outputs, 0 mismatches), and ``make signoff`` ended
-``signoff: every step passed``. At the time of this record the views, the release run and route-9's detailed route
+``signoff: every step passed``. At the time of this record the views and route-9's detailed route
 (started after route-8's) were not in yet.

@@ -378,6 +378,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,695 (56.6%)
      - 68,011
+   * - release-1.2
+     - 22cf648, the database of signoff-11
+     - ``signoff run --release``, SIGNOFF PASS (29 passed, lock and record among them)
+     - +2.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 21,695 (56.6%)
+     - 68,011
    * - route-9
      - 5ccbdfb, a second fresh clone (synthesis at 35ec2a5)
      - global route, the same DEF and route guides as route-8; detailed route running after route-8's
