@@ -83,7 +83,7 @@ The cluster's tree must deliver ``clk`` and ``pclk`` to the block's clock pins s
 same edge as the cluster's own registers at the other end of each port. The port budgets below start at the mean
 arrival at the block's registers, so balance the cluster's tree against that mean. The table gives the insertion
 delay from the clock pin to the clock pins of the registers in func mode, midway between early and late arrival.
-It was measured on the final database of run route-6 with the parasitics of the hand-off views, and the clock report
+It was measured on the final database of run route-8 with the parasitics of the hand-off views, and the clock report
 of the views holds the same figures.
 
 .. list-table::
@@ -98,40 +98,40 @@ of the views holds the same figures.
      - spread at the port registers
    * - ``clk``
      - SS
-     - 347.4 ps
-     - 478.9 ps
-     - 414.9 ps
-     - 95.3 ps (core ports 77.5 ps, L2 ports 68.9 ps)
+     - 361.0 ps
+     - 473.8 ps
+     - 397.7 ps
+     - 73.3 ps (core ports 64.7 ps, L2 ports 61.5 ps)
    * - ``clk``
      - TT
-     - 251.7 ps
-     - 358.0 ps
-     - 302.6 ps
-     - 75.1 ps (core ports 54.1 ps, L2 ports 46.9 ps)
+     - 256.1 ps
+     - 358.4 ps
+     - 291.1 ps
+     - 57.2 ps (core ports 46.9 ps, L2 ports 47.7 ps)
    * - ``clk``
      - FF
      - 198.2 ps
-     - 290.1 ps
-     - 239.7 ps
-     - 65.5 ps (core ports 41.3 ps, L2 ports 37.6 ps)
+     - 293.6 ps
+     - 231.2 ps
+     - 55.5 ps (core ports 38.9 ps, L2 ports 41.6 ps)
    * - ``pclk``
      - SS
-     - 146.5 ps
-     - 156.7 ps
-     - 152.7 ps
+     - 146.6 ps
+     - 156.3 ps
+     - 152.6 ps
      - 8.1 ps
    * - ``pclk``
      - TT
      - 105.7 ps
      - 112.8 ps
-     - 110.0 ps
-     - 5.9 ps
+     - 109.9 ps
+     - 5.7 ps
    * - ``pclk``
      - FF
      - 83.2 ps
-     - 88.5 ps
-     - 86.5 ps
-     - 4.7 ps
+     - 88.9 ps
+     - 86.4 ps
+     - 4.5 ps
 
 A port register is one whose data comes from a functional port or goes to one, and the spread is the latest
 arrival at these registers less the earliest. The ``clk`` figures cover 5,453 registers, 2,241 of them port
@@ -180,7 +180,7 @@ internal to the block and bounded there.
 Outline, pins and layers
 ------------------------
 
-The block is a rectangle of 249.745 x 156.901 um (run route-6), with no pin on the east edge. Every pin's edge,
+The block is a rectangle of 249.745 x 156.901 um (run route-8), with no pin on the east edge. Every pin's edge,
 layer and position is in the document Pin positions, which is generated from the final database.
 
 .. list-table::
@@ -206,10 +206,10 @@ layer and position is in the document Pin positions, which is generated from the
 
 Signals inside the block use M1 to M7. Every third M7 track over the block is left free for the cluster, which routes
 the other cores' L2 buses there. M7 has 3,902 vertical tracks at a pitch of 0.064 um from x = 0.016 um, and the
-1,301 reserved tracks start at x = 0.016 um and repeat every 0.192 um up to 249.616 um. In route-6 no M7 shape of the
-block comes within 0.048 um of a reserved track's centre (7,154 shapes, by the project's M7 track check). The LEF
+1,301 reserved tracks start at x = 0.016 um and repeat every 0.192 um up to 249.616 um. In route-8 no M7 shape of the
+block comes within 0.048 um of a reserved track's centre (7,138 shapes, by the project's M7 track check). The LEF
 abstract shows this as follows. Every layer from M1 to M6 carries one obstruction over the whole outline, while M7
-carries only the block's own wires (2,031 rectangles), so the reserved tracks have no obstruction and stay open to
+carries only the block's own wires (2,148 rectangles), so the reserved tracks have no obstruction and stay open to
 the cluster's router. The flow's own obstructions on the reserved tracks are left out of the abstract.
 
 M8 and M9 carry the block's power grid, and its supply pins lie on them:
@@ -246,8 +246,8 @@ M8 and M9 carry the block's power grid, and its supply pins lie on them:
 
 Connect the chip's grid to the M9 stripes, because the IR analysis feeds the block there. The block's static IR
 drop limit is 2% per rail and 1% at the sensor's supply pins, measured from those pins. Because the drops of the
-levels add, the chip's grid down to the block's pins must stay within the chip's own share. Run signoff-10 measured
-these drops on the final database of route-6:
+levels add, the chip's grid down to the block's pins must stay within the chip's own share. Run signoff-11 measured
+these drops on the final database of route-8:
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ The sensor's outputs are valid 280 ps after ``clk`` at its pin, and its inputs n
 ``sensor_alarm`` is its alarm registered three times along the die, so it reaches the west edge exactly 3 cycles
 after the sensor raises it, for the cluster's clock stretcher. It is held low in scan shift.
 
-In run route-6 the worst slacks of the sensor's interface are these. They rest on the sensor's black-box views, so
+In run route-8 the worst slacks of the sensor's interface are these. They rest on the sensor's black-box views, so
 they are estimates.
 
 .. list-table::
@@ -302,20 +302,20 @@ they are estimates.
      - setup at SS
      - hold at FF
    * - into ``enable`` and ``threshold``
-     - +940.7 ps
-     - +26.8 ps
+     - +921.3 ps
+     - +26.0 ps
    * - out of ``droop_code``, ``temperature`` and ``alarm``
-     - +852.9 ps
-     - +230.8 ps
+     - +801.7 ps
+     - +234.4 ps
    * - alarm stage 1 to stage 2
-     - +994.0 ps
-     - +53.6 ps
+     - +992.0 ps
+     - +59.8 ps
    * - alarm stage 2 to stage 3
-     - +907.2 ps
-     - +68.2 ps
+     - +947.0 ps
+     - +61.1 ps
    * - alarm stage 3 to ``sensor_alarm``
-     - +448.4 ps
-     - +100.3 ps
+     - +450.8 ps
+     - +103.9 ps
 
 Scan
 ----
@@ -324,7 +324,7 @@ The block has nine scan chains, stitched after placement. Chains 0 to 7 run on `
 ``scan_in[i]`` and ``scan_out[i]`` on the west edge and ``scan_en`` selecting shift. Both clocks run at 100 MHz in
 shift. ``scan_en`` must be 0 in functional operation. Every scan flop takes the inverse of its scan input, so
 ``scan_out`` shows the bit shifted in inverted once per flop, and a chain of odd length inverts it. The flow writes
-the order of every chain into ``scan_chains.txt`` beside the final database. In run route-6 the chains hold these
+the order of every chain into ``scan_chains.txt`` beside the final database. In run route-8 the chains hold these
 flops:
 
 .. list-table::
@@ -420,7 +420,7 @@ The check requires every file, the same port bits in the LEF, in each Liberty mo
 different corner models, the black-box stub, and in each report its sections and its estimate line. ``make
 views-probes`` shows it refusing a missing model, a LEF that lost a pin and a timing report that lost a section.
 
-The reports of run route-6 give these slacks, which agree with run signoff-10 in both modes:
+The reports of run route-8 give these slacks, which agree with run signoff-11 in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -432,28 +432,28 @@ The reports of run route-6 give these slacks, which agree with run signoff-10 in
      - hold
    * - func
      - SS
-     - +3.6 ps
-     - +33.5 ps
+     - +2.5 ps
+     - +16.7 ps
    * - func
      - TT
-     - +180.5 ps
-     - +25.0 ps
+     - +187.7 ps
+     - +15.3 ps
    * - func
      - FF
-     - +274.9 ps
-     - +10.9 ps
+     - +276.7 ps
+     - +10.4 ps
    * - shift
      - SS
-     - +1,019.2 ps
-     - +33.5 ps
+     - +982.2 ps
+     - +16.7 ps
    * - shift
      - TT
-     - +1,077.1 ps
-     - +25.0 ps
+     - +1,057.8 ps
+     - +15.3 ps
    * - shift
      - FF
-     - +1,110.6 ps
-     - +10.9 ps
+     - +1,101.1 ps
+     - +10.4 ps
 
 No endpoint fails in any of them. The kit's clock gates give their CLK to GCLK fall arc a condition and their rise
 arc none, and with ``scan_en`` held at 1 the timer takes the rise arc as the default of the conditional one and
