@@ -260,7 +260,7 @@ these drops on the final database of route-8:
      - 10.10 mV (1.44%)
      - 0.73 mV (0.10%)
    * - ``VSS``
-     - 9.07 mV (1.30%)
+     - 7.95 mV (1.14%)
      - 0.86 mV (0.12%)
 
 Sensor
