@@ -331,6 +331,21 @@ spares in, with no entry for them in the sign-off configuration.
 
 ``runs/signoff.csv`` now holds signoff-11's figures.
 
+Hand-off views and the routed clock
+-----------------------------------
+
+``make views VIEWS_RUN=route-8 VIEWS_SIGNOFF_RUN=signoff-11`` in route-8's clone built every view and report and
+ended ``views-check: all passed``. Clock arrival from its clock reports (midway between early and late arrival,
+which removes the derates, on the views' extraction), against route-6::
+
+   group                          route-6 SS                    route-8 SS                    route-8 TT          route-8 FF
+   clk registers                  347.4 to 478.9 (131.5)        361.0 to 473.8 (112.9)        256.1 to 358.4      198.2 to 293.6
+   clk macro clock pins           440.4 to 492.0, mean 465.7    427.2 to 489.5, mean 462.7    312.2 to 367.1      246.9 to 300.5
+   clk functional port registers  375.2 to 470.5 (95.3)         375.5 to 448.8 (73.3)         275.7 to 332.9      218.7 to 274.2
+
+The routed spread of all clk registers fell by 18.6 ps and that of the port registers by 22.0 ps. The mean clk
+insertion at SS is 397.7 ps; the macros' clock pins arrive 65 ps after it.
+
 Release run
 -----------
 
@@ -361,5 +376,5 @@ Not checked yet
 ---------------
 
 ``make rtl-compare`` passed on route-8 (5,000 cycles, 510 outputs, 0 mismatches), and ``make signoff`` ended
-``signoff: every step passed``. At the time of this record the views and route-9's detailed route
+``signoff: every step passed``. At the time of this record route-9's detailed route
 (started after route-8's) were not in yet.
