@@ -329,6 +329,22 @@ spares in, with no entry for them in the sign-off configuration.
      - 110.7 mW, 1.44%
      - 111.2 mW, 1.44%
 
+Worst five setup paths at SS and hold paths at FF in func, from sign-off's own reports (slack in ns)::
+
+   setup  0.0025 core_ld0_req_valid -> u_core/u_queue/g_entry[14].u_payload_gate/u_cell
+          0.0056 u_core/g_pipe[0].g_tag[0].u_tag/u_macro -> u_core/g_pipe[0].u_pipe/w_data[21]$_DFF_P_
+          0.0077 u_core/u_drain/fetch_doubleword[0]$_DFFE_PP_ -> u_core/g_bank[1].g_way[1].u_data/u_macro
+          0.0102 u_core/g_pipe[0].u_pipe/a_addr[6]$_DFF_P_ -> u_core/first_older$_DFF_P_
+          0.0133 u_core/u_miss/miss_valid[1]$_SDFF_PN0_ -> u_core/g_pipe[1].u_pipe/m_stale$_DFF_P_
+   hold   0.0104 u_core/u_drain/g_register[0].entry_mask[30]$_DFF_P_ -> u_core/u_drain/g_register[1].g_doubleword[3].word[57]$_DFF_P_
+          0.0105 u_apb/parity_events[2]$_SDFF_PP0_ -> u_apb/u_status_channel/held_data[21]$_DFF_P_
+          0.0111 u_core/g_pipe[0].u_pipe/w_buffer_data[6]$_DFF_P_ -> u_core/u_queue/g_entry[0].addr[5]$_DFF_P_
+          0.0111 u_core/g_pipe[0].u_pipe/w_offset[2]$_DFF_P_ -> u_core/u_queue/g_entry[0].addr[19]$_DFF_P_
+          0.0113 u_core/u_drain/g_register[1].g_doubleword[0].word[57]$_DFF_P_ -> u_core/u_drain/g_register[0].g_doubleword[1].word[37]$_DFF_P_
+
+The setup paths are those that the ECO's SLVT swaps brought to just above 0; the hold paths are scan hops and short
+paths that the ECO's hold round left at its 10 ps target.
+
 ``runs/signoff.csv`` now holds signoff-11's figures.
 
 Hand-off views and the routed clock
