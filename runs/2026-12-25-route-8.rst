@@ -81,8 +81,18 @@ compared as well.
 Every figure of the flow's metrics up to global route is the same in both (worst setup and hold after placement,
 tree and global route, overflow 0). The two ODB files hold something outside the layout, the guides and the access
 points that comes out in a different order or form, probably the timer's or the router's own bookkeeping, as the
-SDC's derate order does; which field it is was not found. Whether the detailed router gives the same route from the
-two global-route databases is the next comparison.
+SDC's derate order does; which field it is was not found.
+
+The detailed router repeats. Route-9's detailed route ran after route-8's, on 8 threads, and passed through the
+same violation counts (33,146, 6,980 and 5,417 after its first three passes) to 0. The two ``5_2_route.odb`` files
+have the same size (120,550,473 bytes) and different checksums (f1535cc64246 and 06097f87c8c1), and the DEFs written
+from them are the same file (94,008,494 bytes), wires and vias included::
+
+   route-8  Elapsed time: 2:01:09[h:]min:sec. CPU time: user 52130.85 sys 1035.74 (731%). Peak memory: 28585076KB.
+   route-9  Elapsed time: 1:53:59[h:]min:sec. CPU time: user 48138.16 sys 1068.39 (719%). Peak memory: 27711060KB.
+
+So with the macros' clock buffers in name order, two fresh clones build the same layout from synthesis to the
+detailed route, and the thread count stays pinned at 8 (``NUM_CORES=8``), at which both were built.
 
 Clock tree
 ----------
@@ -120,7 +130,21 @@ these registers farther out than in trial grt-8 (44.0 ps at global route there).
 
 A later edit of the balancing, a new BUFx12 two levels up the tree for any group more than 40 ps late, took the port
 registers from 72.8 to 50.9 ps off their mean when run on route-8's repaired tree in a scratch session (146 edits,
-11 of them lifts). It is committed after these builds (see the README) and has not been built.
+11 of them lifts). It is committed after these builds (commit 3589f52). Run grt-9 built the tree and global route
+with it from route-8's placement, on 4 threads, and was not routed in detail::
+
+   grt-9  group                   pins      min      max     mean   spread off mean
+   4_cts  registers SS            5485    397.9    511.0    433.0    113.1     78.0
+          port registers SS       2252    413.0    490.5    439.0     77.5     51.6
+          macro clock pins SS       24    467.7    523.7    497.3     56.0     29.6
+   5_1_grt
+          registers SS            5485    412.6    547.9    453.5    135.3     94.5
+          port registers SS       2252    430.4    514.3    458.1     84.0     56.3
+          macro clock pins SS       24    491.9    561.0    526.2     69.2     34.8
+
+At the tree the port registers are now inside 52.5 ps of their mean (51.6 ps, against 72.8 ps in route-8), and at
+global route 56.3 ps against 95.5 ps. The tree's hold repair left +4.3 ps with 147 hold buffers (route-8: -27 ps,
+276), and global route ended at +4.0 ps of setup with the repair margin on and +15.4 ps of hold (330 hold buffers).
 
 Routing
 -------
@@ -392,5 +416,4 @@ Not checked yet
 ---------------
 
 ``make rtl-compare`` passed on route-8 (5,000 cycles, 510 outputs, 0 mismatches), and ``make signoff`` ended
-``signoff: every step passed``. At the time of this record route-9's detailed route
-(started after route-8's) were not in yet.
+``signoff: every step passed``. At the time of this record route-9's ECO, final stage and sign-off run were still running.

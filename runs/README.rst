@@ -378,6 +378,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,695 (56.6%)
      - 68,011
+   * - grt-9
+     - 3589f52 (the lift edit of the tree balancing) from route-8's placement, 4 threads
+     - global route, setup with the 25 ps repair margin on
+     - +4.0
+     - 0
+     - +15.4
+     - 0
+     -
+     - 21,636 (56.5%)
+     - 73,999 with taps
    * - release-1.2
      - 22cf648, the database of signoff-11
      - ``signoff run --release``, SIGNOFF PASS (29 passed, lock and record among them)
@@ -390,7 +400,7 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 68,011
    * - route-9
      - 5ccbdfb, a second fresh clone (synthesis at 35ec2a5)
-     - global route, the same DEF and route guides as route-8; detailed route running after route-8's
+     - routed, the same DEF as route-8 from synthesis to the detailed route; ECO and sign-off running
      - -2.1
      - 0
      - +9.2
