@@ -94,6 +94,8 @@ from them are the same file (94,008,494 bytes), wires and vias included::
 So with the macros' clock buffers in name order, two fresh clones build the same layout from synthesis to the
 detailed route, and the thread count stays pinned at 8 (``NUM_CORES=8``), at which both were built.
 
+Route-9's ECO then wrote the same swap list as route-8's, byte for byte (``5_4_eco_swaps.txt``, 231 lines).
+
 Clock tree
 ----------
 
@@ -416,4 +418,4 @@ Not checked yet
 ---------------
 
 ``make rtl-compare`` passed on route-8 (5,000 cycles, 510 outputs, 0 mismatches), and ``make signoff`` ended
-``signoff: every step passed``. At the time of this record route-9's ECO, final stage and sign-off run were still running.
+``signoff: every step passed``. At the time of this record route-9's final stage and sign-off run were still running.
