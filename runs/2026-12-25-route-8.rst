@@ -96,6 +96,11 @@ detailed route, and the thread count stays pinned at 8 (``NUM_CORES=8``), at whi
 
 Route-9's ECO then wrote the same swap list as route-8's, byte for byte (``5_4_eco_swaps.txt``, 231 lines).
 
+``make signoff`` in route-9's clone then ended ``SIGNOFF PASS lsu: 27 passed`` with the same not-applicable list, and
+its own checks passed (run signoff-12). Of the 103 figures in sign-off's report, all but one are the same in
+signoff-11 and signoff-12, and the ``runs/signoff.csv`` that each wrote with ``--record`` is the same file. The one
+that differs is the wall time of the RTL simulation (0.97 against 1.46 s).
+
 Clock tree
 ----------
 
@@ -418,4 +423,4 @@ Not checked yet
 ---------------
 
 ``make rtl-compare`` passed on route-8 (5,000 cycles, 510 outputs, 0 mismatches), and ``make signoff`` ended
-``signoff: every step passed``. At the time of this record route-9's final stage and sign-off run were still running.
+``signoff: every step passed``. At the time of this record route-9's scan shift and ``make rtl-compare`` were still running.

@@ -378,6 +378,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,695 (56.6%)
      - 68,011
+   * - signoff-12
+     - 5ccbdfb, the database of route-9
+     - whole sign-off run with ``--record``, SIGNOFF PASS (27 passed), the same figures as signoff-11; own checks pass
+     - +2.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 21,695 (56.6%)
+     - 68,011
    * - grt-9
      - 3589f52 (the lift edit of the tree balancing) from route-8's placement, 4 threads
      - global route, setup with the 25 ps repair margin on
@@ -400,7 +410,7 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 68,011
    * - route-9
      - 5ccbdfb, a second fresh clone (synthesis at 35ec2a5)
-     - routed, the same DEF as route-8 from synthesis to the detailed route; ECO and sign-off running
+     - routed, ECO and final database; the same DEF as route-8 from synthesis to the detailed route, the same swaps
      - -2.1
      - 0
      - +9.2
