@@ -98,28 +98,19 @@ proc balance_apply {inst edit} {
       balance_estimate [list $input_net [[balance_output $inst] getNet]]
       return [list twin $old]
     }
-    delay {
-      set name [balance_name delay]
+    delay - lift {
+      # Put a new buffer ahead of the driver: a delay cell beside it, or a BUFx12 fed from further up
+      if {$kind eq "delay"} {
+        set master $value
+        set upstream $input_net
+        set where [$inst getLocation]
+      } else {
+        set master BUFx12_ASAP7_75t_L
+        lassign $value upstream where
+      }
+      set name [balance_name $kind]
       set block [ord::get_db_block]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $value] $name]
-      set net [odb::dbNet_create $block clknet_$name]
-      $net setSigType CLOCK
-      $input disconnect
-      [$buffer findITerm A] connect $input_net
-      [$buffer findITerm Y] connect $net
-      $input connect $net
-      lassign [$inst getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      global_connect
-      balance_estimate [list $input_net $net]
-      return [list undelay $name]
-    }
-    lift {
-      lassign $value upstream where
-      set name [balance_name lift]
-      set block [ord::get_db_block]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       set net [odb::dbNet_create $block clknet_$name]
       $net setSigType CLOCK
       $input disconnect
@@ -130,10 +121,10 @@ proc balance_apply {inst edit} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       global_connect
-      balance_estimate [list $input_net $net $upstream]
-      return [list unlift [list $name $input_net]]
+      balance_estimate [lsort -unique [list $input_net $net $upstream]]
+      return [list remove [list $name $input_net]]
     }
-    unlift {
+    remove {
       lassign $value name old_net
       set block [ord::get_db_block]
       set buffer [$block findInst $name]
@@ -143,7 +134,7 @@ proc balance_apply {inst edit} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
       $input connect $old_net
-      balance_estimate [list $upstream $old_net]
+      balance_estimate [lsort -unique [list $upstream $old_net]]
       return {}
     }
     refeed {
@@ -151,18 +142,6 @@ proc balance_apply {inst edit} {
       $input connect $value
       balance_estimate [list $input_net $value]
       return [list refeed $input_net]
-    }
-    undelay {
-      set block [ord::get_db_block]
-      set buffer [$block findInst $value]
-      set upstream [[$buffer findITerm A] getNet]
-      set net [[$buffer findITerm Y] getNet]
-      $input disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      $input connect $upstream
-      balance_estimate [list $upstream]
-      return {}
     }
   }
 }
