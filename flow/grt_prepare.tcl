@@ -16,5 +16,14 @@ puts "grt_prepare.tcl: repair keeps $::env(SLEW_MARGIN)% slew and $::env(CAP_MAR
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
 
 # Give the estimate-sensitive endpoints their repair margin
+# The macro clock pins' share that follows the clock estimate needs the global routes, so it is added when the
+# stage's timing repair starts: the stock step is wrapped once.
 source $::env(FLOW_DIR)/margins.tcl
 lsu_setup_margins 25
+if {[info commands ::lsu_stock_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::lsu_stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    lsu_clock_error_margins 35
+    ::lsu_stock_repair_timing_helper {*}$args
+  }
+}
