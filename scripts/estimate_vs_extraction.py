@@ -356,6 +356,34 @@ def compare(directory, spef, out_prefix):
             c_total = sum(e["c_extracted"] for e in group) / sum(e["c_estimate"] for e in group)
             r_total = sum(e["r_extracted"] for e in group) / sum(e["r_estimate"] for e in group)
             writer.writerow([label, "all", "%.3f" % c_total, "%.3f" % r_total])
+    # Compare the macros' clock lateness against the registers' mean
+    lateness = {}
+    for side in ("estimate", "extracted"):
+        lateness[side] = {}
+        with open("%s/%s.clocks" % (directory, side)) as handle:
+            mean = None
+            for line in handle:
+                words = tcl_split(line.strip())
+                if not words:
+                    continue
+                if words[0] == "registers":
+                    mean = float(words[2])
+                elif words[0] == "pin" and mean is not None:
+                    lateness[side][words[1]] = float(words[2]) - mean
+                else:
+                    raise SystemExit("estimate_vs_extraction.py: unparsed clock line: %s" % line.strip())
+    pins = sorted(set(lateness["estimate"]) & set(lateness["extracted"]))
+    if not pins or len(pins) != len(lateness["estimate"]) or len(pins) != len(lateness["extracted"]):
+        raise SystemExit("estimate_vs_extraction.py: the two sides name different macro clock pins")
+    with open(out_prefix + "_clocks.csv", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["pin", "late_estimate", "late_extracted", "difference"])
+        for pin in pins:
+            writer.writerow([pin, "%.1f" % lateness["estimate"][pin], "%.1f" % lateness["extracted"][pin],
+                             "%.1f" % (lateness["extracted"][pin] - lateness["estimate"][pin])])
+    differences = [lateness["extracted"][pin] - lateness["estimate"][pin] for pin in pins]
+    print("estimate_vs_extraction.py: macro clock pins against the registers' mean, extracted minus estimated "
+          "from %.1f to %.1f ps over %d pins" % (min(differences), max(differences), len(pins)))
     print("estimate_vs_extraction.py: estimate WNS %s TNS %s, extracted WNS %s TNS %s" % (
         summary["estimate"]["wns"], summary["estimate"]["tns"],
         summary["extracted"]["wns"], summary["extracted"]["tns"]))

@@ -68,6 +68,37 @@ proc write_path {channel tag path} {
   }
 }
 
+# Write the clock arrivals
+# The registers' mean arrival at their clock pins, and each macro clock pin's arrival, late at the slow corner. The
+# macros' lateness against the registers' mean is what the repair margins follow (flow/margins.tcl).
+set flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF* || ref_name =~ DFF*"]
+set sum 0.0
+set count 0
+foreach pin [get_pins -quiet -of_objects $flops -filter "name == CLK"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match spare_* [get_full_name $pin]] || ![string is double -strict $arrival]} {
+    continue
+  }
+  set sum [expr {$sum + $arrival}]
+  incr count
+}
+if {$count == 0} {
+  error "estimate_vs_extraction: no register clock arrival"
+}
+set channel [open $out_dir/$side.clocks w]
+puts $channel [list registers $count [expr {$sum / $count}]]
+set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"]
+set macro_pins [get_pins -quiet -of_objects $macros -filter "name == clk || name == rclk || name == wclk"]
+foreach pin [lsort [lmap pin $macro_pins {get_full_name $pin}]] {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "estimate_vs_extraction: no clock arrival at $pin"
+  }
+  puts $channel [list pin $pin $arrival]
+}
+close $channel
+puts "estimate_vs_extraction: wrote the clock arrivals of $count registers"
+
 # Write this side's worst paths
 set path_count [expr {[info exists ::env(COMPARE_PATHS)] ? $::env(COMPARE_PATHS) : 100}]
 set channel [open $out_dir/$side.paths w]
