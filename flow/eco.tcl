@@ -167,6 +167,11 @@ eco_report "after the setup swaps, on the same routed wires"
 # Swap a group of cells and time the block again
 # Each swap is a cell, its twin and its master. Gives the worst setup and hold slack before and after the swaps.
 proc trial_swap {swaps} {
+  # Bring all of the timing up to date before the baseline is read. In route-10's ECO, worst_slack read -5068.74 ps
+  # of setup and +4.99 ps of hold here, after the slew round's per-pin slack and slew queries, where the session
+  # stood at +5.94 and +3.21 ps, and a swap group that left both unchanged was taken back. With a full update the
+  # same session, on the same 8 threads, read +5.94 and +3.21 ps and kept the group.
+  sta::find_timing -full_update
   set setup_before [worst_slack -max]
   set hold_before [worst_slack -min]
   foreach swap $swaps {
