@@ -418,6 +418,37 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      -
      - 21,695 (57%)
      - 74,884 with taps
+   * - route-10
+     - 5332097 (the lift edit and the macros' clock-estimate margin) from route-8's placement, a fresh clone
+     - routed and ECO; before the ECO -22.8 ps, TNS -100 ps, hold +3.2 ps; global route +17.2 ps without the margins;
+       75 swaps with 18abbf1's ECO
+     - +5.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 21,637 (56%) at global route
+     - 67,137
+   * - signoff-13
+     - 5332097, the database of route-10
+     - whole sign-off run with ``--record``, SIGNOFF PASS (27 passed); own checks, scan shift and rtl-compare pass
+     - +5.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 21,637 (56.5%)
+     - 67,137
+   * - signoff-14
+     - 18abbf1 (the ECO's full timing update before a trial), route-10's routed database with the ECO run again
+     - whole sign-off run with ``--record``, SIGNOFF PASS (27 passed); worst slew 309.7 ps (signoff-13: 318.0 ps)
+     - +5.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 21,637 (56.5%)
+     - 67,137
 
 Records
 -------
@@ -445,5 +476,7 @@ Records
   the hand-off views of release 1.1 and the shift-mode timing of the reports.
 * Tree balancing, fanout cap and repair margins, judged at global route: runs grt-7 and grt-8.
 * Release 1.2 builds, repeat, tree balancing, repair margins and spare cells: runs route-8 and route-9.
+* The macros' clock-estimate margin and the lifted tree, the third attempt at closing before the ECO: run route-10,
+  with sign-off runs signoff-13 and signoff-14, and the repeat build route-11.
 
 ``signoff.csv`` holds the main figures of run signoff-11, written by ``signoff run --record`` (``make signoff``).
