@@ -171,7 +171,8 @@ right and the group was kept::
    eco.tcl: net of u_core/hold15159/Y, 3 cells swapped, worst load slew 318.0 to 269.4 ps, setup 5.94 to 5.94 ps, hold 3.21 to 3.21 ps, kept
 
 Commit 18abbf1 adds that full update to ``trial_swap``. Which part of the timer's incremental update read the wrong
-values was not found. Sign-off's worst slew after the first ECO, 318.0 ps at SS on ``place10184/A``, is a load of
+values was not found; -5068.74 ps is minus the arrival at ``u_apb/refill_error_count[6]$_SDFF_PN0_/D`` in the pclk
+group (5068.74 ps on the final database, below), as if that endpoint's required time had not been computed. Sign-off's worst slew after the first ECO, 318.0 ps at SS on ``place10184/A``, is a load of
 that net (``u_core/net15155`` in the final DEF). Earlier builds' ECO trials (clock gates, port registers, slew) may
 have read such baselines too; their swaps were not judged again.
 
@@ -224,9 +225,13 @@ Sign-off
    rtl-compare: 5000 cycles, 510 outputs, 0 mismatches
    signoff: every step passed
 
-After the second ECO (run signoff-14, commit 18abbf1) sign-off ended the same way::
+After the second ECO (run signoff-14, commit 18abbf1) every step passed again::
 
    SIGNOFF PASS lsu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   own-checks: all passed
+   scan-shift: 9 of 9 chains pass
+   rtl-compare: 5000 cycles, 510 outputs, 0 mismatches
+   signoff: every step passed
 
 Of signoff-14's 103 figures, 7 differ from signoff-13's: the worst slew fell from 318.0 to 309.7 ps at SS
 (``place10255/A``), the power figures moved by less than 0.001 mW (111.188 mW) and the RTL
@@ -269,6 +274,25 @@ simulation's wall time changed. Figures from sign-off's report, against route-8'
    * - IR drop
      - 1.44%
      - 1.44%
+
+The worst five paths, from a session on route-10's final database (commit 18abbf1) with sign-off's SS and FF
+extraction and the committed constraints, in func, which gives sign-off's worst figures::
+
+   max_delay/setup group clk (SS)                                        Required  Actual   Slack
+   u_core/u_drain/g_register[1].entry_block[21]$_DFF_P_/D               1557.27  1551.33    5.94
+   u_core/u_drain/g_register[1].entry_block[25]$_DFF_P_/D               1562.88  1554.49    8.39
+   u_core/u_drain/g_register[1].entry_block[14]$_DFF_P_/D               1557.37  1548.20    9.17
+   u_core/u_gather/lookup[3][1]$_SDFFCE_PN0P_/D                          1568.39  1556.81   11.57
+   u_core/u_drain/g_register[1].entry_block[17]$_DFF_P_/D               1555.61  1543.76   11.85
+
+   min_delay/hold group clk (FF)
+   u_core/g_pipe[0].u_pipe/a_addr[0]$_DFF_P_/SI                          282.94   286.15    3.21
+   u_core/g_pipe[0].u_pipe/w_data[46]$_DFF_P_/SI                         240.15   246.83    6.68
+   u_core/g_bank[3].g_way[3].u_data/u_macro/wd_in[25]                    360.45   370.62   10.18
+   u_core/g_pipe[0].u_pipe/skid_addr[9]$_DFF_P_/D                        269.66   279.97   10.31
+   u_core/g_bank[3].g_way[3].u_data/u_macro/wd_in[0]                     360.45   370.83   10.38
+
+The two hold paths under 10 ps both start at scan input ports (``scan_in[0]`` and ``scan_in[4]``).
 
 Sign-off's ``--record`` wrote route-10's figures into the clone's ``runs/signoff.csv``; the committed file keeps
 signoff-11's, since release 1.2 stays route-8.
