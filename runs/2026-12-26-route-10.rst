@@ -301,9 +301,10 @@ Repeat
 ------
 
 Route-11 is a second fresh clone of commit 5332097, built from synthesis on 8 threads with an empty HOME by
-``make place``, ``make cts``, ``make grt`` and ``make signoff``. Its
-synthesis, floorplan and placement match route-8's and route-10's, and its tree and global route match route-10's,
-byte for byte as ODB; the constraints written by those stages hold the same lines in another order::
+``make place``, ``make cts``, ``make grt`` and ``make signoff``; it moved to commit 18abbf1 before its ECO, as
+route-10 had for its second ECO. Its detailed route started once route-10's had ended, since the two do not fit in
+memory side by side, and took 2 hours 27 minutes (route-10: 1 hour 58 minutes), with other runs on the machine.
+Every stage's output is the same as route-10's (first 12 digits of each file's SHA-256)::
 
    stage             route-10        route-11
    2_floorplan.odb   07aeddf75653    07aeddf75653
@@ -311,13 +312,23 @@ byte for byte as ODB; the constraints written by those stages hold the same line
    4_cts.odb         6d5974ed6805    6d5974ed6805
    5_1_grt.odb       2e55b56b6e8c    2e55b56b6e8c
    route.guide       7fc09af6c4a4    7fc09af6c4a4
-   4_cts.sdc         028d8e1df6b7    3f91c8806f51   (the same lines when sorted)
-   5_1_grt.sdc       8d79ad6cfb90    731dc0e6a267   (the same lines when sorted)
+   5_2_route.odb     c19c8ccc3466    c19c8ccc3466
+   5_3_fillcell.odb  4d7bcefaed24    4d7bcefaed24
+   5_4_eco.odb       9ca3b2c0372e    9ca3b2c0372e
+   6_final.odb       a0790495173c    a0790495173c
+   6_final.def       ca685c9c31a9    ca685c9c31a9
+   6_final.v         0a9c04d1612c    0a9c04d1612c
+   5_4_eco_swaps.txt the same bytes
+   4_cts.sdc         028d8e1df6b7    3f91c8806f51   (the same lines when sorted; so for each later .sdc)
+   5_4_eco.spef      1a442de637c6    2e2439397833   (the same but for the *DATE line)
+   6_final.gds       d41cc7e530ae    889fe5e97c1e   (ade2b5667314 for both with the dates of the 246 library
+                                                     and structure headers set to zero)
 
-(first 12 digits of each file's SHA-256). Its detailed route started once route-10's had ended, since the two do
-not fit in memory side by side, and was still running when this record was written; it moved to commit 18abbf1
-before its ECO. Its first two router passes ended with the same counts as route-10's (32,043 and 6,332
-violations).
+So, unlike route-8 and route-9, whose ODB files from the tree on differed in a few bytes, these two builds repeat
+byte for byte from synthesis to the final database on 8 threads; the constraints' derate lines come out in
+another order, and the SPEF and GDS carry their dates. The ECO read the same figures before and after its swaps
+in both (-22.78 and +3.21 ps before, +5.94 and +3.21 ps after). Route-11's sign-off was still running when this
+record was written.
 
 Three attempts at closing before the ECO
 ----------------------------------------

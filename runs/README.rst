@@ -449,6 +449,16 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,637 (56.5%)
      - 67,137
+   * - route-11
+     - 5332097 (18abbf1 from the ECO on), a second fresh clone built from synthesis
+     - routed, ECO and final database; every stage's ODB, DEF, netlist and swap list the same bytes as route-10's
+     - +5.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 21,637 (56%) at global route
+     - 67,137
 
 Records
 -------
