@@ -327,8 +327,17 @@ Every stage's output is the same as route-10's (first 12 digits of each file's S
 So, unlike route-8 and route-9, whose ODB files from the tree on differed in a few bytes, these two builds repeat
 byte for byte from synthesis to the final database on 8 threads; the constraints' derate lines come out in
 another order, and the SPEF and GDS carry their dates. The ECO read the same figures before and after its swaps
-in both (-22.78 and +3.21 ps before, +5.94 and +3.21 ps after). Route-11's sign-off was still running when this
-record was written.
+in both (-22.78 and +3.21 ps before, +5.94 and +3.21 ps after). Route-11's ``make signoff`` passed every step
+(run signoff-15)::
+
+   SIGNOFF PASS lsu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   own-checks: all passed
+   scan-shift: 9 of 9 chains pass
+   rtl-compare: 5000 cycles, 510 outputs, 0 mismatches
+   signoff: every step passed
+
+Of its 103 figures, 102 equal signoff-14's; the other is the RTL simulation's wall time (1.42 against 1.445 s). The
+``runs/signoff.csv`` that its ``--record`` wrote is the same as route-10's.
 
 Three attempts at closing before the ECO
 ----------------------------------------

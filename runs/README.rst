@@ -459,6 +459,17 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,637 (56%) at global route
      - 67,137
+   * - signoff-15
+     - 18abbf1, the database of route-11
+     - whole sign-off run with ``--record``, SIGNOFF PASS (27 passed), 102 of 103 figures as signoff-14; own checks,
+       scan shift and rtl-compare pass
+     - +5.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 21,637 (56.5%)
+     - 67,137
 
 Records
 -------
@@ -487,6 +498,6 @@ Records
 * Tree balancing, fanout cap and repair margins, judged at global route: runs grt-7 and grt-8.
 * Release 1.2 builds, repeat, tree balancing, repair margins and spare cells: runs route-8 and route-9.
 * The macros' clock-estimate margin and the lifted tree, the third attempt at closing before the ECO: run route-10,
-  with sign-off runs signoff-13 and signoff-14, and the repeat build route-11.
+  with sign-off runs signoff-13 and signoff-14, and the repeat build route-11 with sign-off run signoff-15.
 
 ``signoff.csv`` holds the main figures of run signoff-11, written by ``signoff run --record`` (``make signoff``).
