@@ -1263,7 +1263,10 @@ begin
   storeOpen := !port.valid & ownStores < OwnStoreLimit & ownStores + otherWrites < WriteLimit;
   flushOpen := NoticeNamesOldest() | spareFlush;
   refillOpen := RefillAllowed();
-  invalidateOpen := invalidationCount < 2 & otherWrites < OtherWriteLimit & ownStores + otherWrites < WriteLimit;
+  -- take no invalidation while an install waits behind one, so that the install waits for two at most
+  invalidateOpen := invalidationCount < 2 & otherWrites < OtherWriteLimit & ownStores + otherWrites < WriteLimit
+    & !(invalidationCount > 0
+        & exists register: Register do miss[register].state = MissInstall & !miss[register].closed end);
   victimOpen := VictimChoice();
   portWaiting := otherSetWrites < OtherSetLimit & parityPending;
   installOpen := injections < InjectLimit & invalidationCount = 0 & !parityPending

@@ -39,7 +39,9 @@ module lsu_apb (
   localparam logic [11:0] ADDRESS_STATUS        = 12'h018;
   localparam logic [31:0] ID_VALUE              = 32'h4C53_5501;
 
-  // Handshake resets: each half also follows the other domain's reset
+  // Handshake resets: each half of the configuration handshake also follows the other domain's reset
+  // The status handshake and its event collectors follow presetn alone, so that events collected or in flight when
+  // rst_n falls still reach the registers.
   logic apb_handshake_reset_n;
   logic core_handshake_reset_n;
 
@@ -201,7 +203,7 @@ module lsu_apb (
   assign refill_events_next = refill_events_sum[8] ? 8'hFF : refill_events_sum[7:0];
 
   always_ff @(posedge clk) begin
-    if (!core_handshake_reset_n || status_idle) begin
+    if (!apb_reset_in_core_n || status_idle) begin
       alarm_seen <= 1'b0;
       parity_events <= '0;
       refill_events <= '0;
@@ -221,17 +223,21 @@ module lsu_apb (
   ) u_status_channel (
     .scan_en             (scan_en),
     .source_clk          (clk),
-    .source_reset_n      (core_handshake_reset_n),
+    .source_reset_n      (apb_reset_in_core_n),
     .source_launch       (1'b1),
     .source_data         ({config_loaded, tag_clear_done, inject_use_toggle, refill_events_next,
                            parity_events_next, alarm_seen_next, temperature, droop_code}),
     .source_idle         (status_idle),
     .destination_clk     (pclk),
-    .destination_reset_n (apb_handshake_reset_n),
+    .destination_reset_n (apb_reset_n),
     .destination_valid   (status_valid),
     .destination_data    (status_data)
   );
 
+  // The snapshot, the STATUS bits and the use toggles read 0 from rst_n until the next transfer
+  // A word captured before the pclk copy of rst_n falls was launched before the clk domain's reset took effect, and
+  // a word captured after it rises was launched after, because a transfer lands within three pclk edges of its launch.
+  logic       status_current;
   logic [7:0] snapshot_droop_code;
   logic [9:0] snapshot_temperature;
   logic       arrived_alarm;
@@ -240,14 +246,22 @@ module lsu_apb (
   logic       status_tag_clear_done;
   logic       status_config_loaded;
 
-  assign snapshot_droop_code = status_data[7:0];
-  assign snapshot_temperature = status_data[17:8];
+  always_ff @(posedge pclk) begin
+    if (!apb_handshake_reset_n) begin
+      status_current <= 1'b0;
+    end else begin
+      status_current <= status_current || status_valid;
+    end
+  end
+
+  assign snapshot_droop_code = status_current ? status_data[7:0] : 8'd0;
+  assign snapshot_temperature = status_current ? status_data[17:8] : 10'd0;
   assign arrived_alarm = status_data[18];
   assign arrived_parity_errors = status_data[26:19];
   assign arrived_refill_errors = status_data[34:27];
-  assign use_toggle = status_data[36:35];
-  assign status_tag_clear_done = status_data[37];
-  assign status_config_loaded = status_data[38];
+  assign use_toggle = status_current ? status_data[36:35] : 2'b00;
+  assign status_tag_clear_done = status_current && status_data[37];
+  assign status_config_loaded = status_current && status_data[38];
 
   // Sticky alarm: an arriving alarm wins over a clear in the same cycle
   logic sticky_alarm;

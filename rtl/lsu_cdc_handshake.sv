@@ -27,9 +27,11 @@ module lsu_cdc_handshake #(
   logic             destination_gated_clk;
   logic [WIDTH-1:0] held_data;
 
-  // Source half: hold the word from launch until the acknowledge has fallen again
+  // Source half: hold the word from launch until the acknowledge has fallen again, and load none in reset
+  // The two halves enter and leave a reset at different edges, so the destination can still capture while the
+  // source is already in reset.
   assign source_idle = !request && !acknowledge_synced;
-  assign launch_accepted = source_launch && source_idle;
+  assign launch_accepted = source_launch && source_idle && source_reset_n;
 
   always_ff @(posedge source_clk) begin
     if (!source_reset_n) begin

@@ -281,6 +281,7 @@ module lsu_core #(
   logic [32:0]  invalidate_line;
   logic         invalidate_parity;
   logic         invalidate_busy;
+  logic         install_waiting;
 
   // Data macros
   for (genvar bank_number = 0; bank_number < 4; bank_number++) begin : g_bank
@@ -714,6 +715,7 @@ module lsu_core #(
     .install_inject         (install_inject),
     .install_grant          (install_grant),
     .install_blocked        (invalidate_busy),
+    .install_waiting        (install_waiting),
     .tag_inject_request     (tag_inject_request),
     .tag_inject_done        (tag_inject_done),
     .read_valid             (read_valid),
@@ -740,23 +742,24 @@ module lsu_core #(
 
   // Invalidation
   lsu_invalidate u_invalidate (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .tag_clear_done (tag_clear_done),
-    .l2_inv_valid   (l2_inv_valid),
-    .l2_inv_ready   (l2_inv_ready),
-    .l2_inv_addr    (l2_inv_addr),
-    .l2_inv_ack     (l2_inv_ack),
-    .slot_request   (invalidate_slot_request),
-    .slot_pipe      (invalidate_slot_pipe),
-    .tag_read_data  (tag_read_data),
-    .write_valid    (invalidate_write_valid),
-    .write_set      (invalidate_write_set),
-    .write_ways     (invalidate_write_ways),
-    .effect_valid   (invalidate_effect),
-    .effect_line    (invalidate_line),
-    .parity_error   (invalidate_parity),
-    .busy           (invalidate_busy)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .tag_clear_done  (tag_clear_done),
+    .install_waiting (install_waiting),
+    .l2_inv_valid    (l2_inv_valid),
+    .l2_inv_ready    (l2_inv_ready),
+    .l2_inv_addr     (l2_inv_addr),
+    .l2_inv_ack      (l2_inv_ack),
+    .slot_request    (invalidate_slot_request),
+    .slot_pipe       (invalidate_slot_pipe),
+    .tag_read_data   (tag_read_data),
+    .write_valid     (invalidate_write_valid),
+    .write_set       (invalidate_write_set),
+    .write_ways      (invalidate_write_ways),
+    .effect_valid    (invalidate_effect),
+    .effect_line     (invalidate_line),
+    .parity_error    (invalidate_parity),
+    .busy            (invalidate_busy)
   );
 
   // Store port

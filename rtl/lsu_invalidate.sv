@@ -4,6 +4,7 @@ module lsu_invalidate (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        tag_clear_done,
+  input  logic        install_waiting,
 
   input  logic        l2_inv_valid,
   output logic        l2_inv_ready,
@@ -32,7 +33,9 @@ module lsu_invalidate (
   logic [3:0]  found_ways;
   logic        found_parity;
 
-  // Hold one in work and one waiting
+  // Hold one in work and one waiting, and take no new one while a refill install waits for the unit to empty
+  // An install waits from I0 to I2 of every invalidation, so that one of its line finds it in the tag read. Closing
+  // the port holds that wait to the two invalidations already taken, 6 cycles at most.
   logic accept;
   logic finishing;
   logic current_valid_next;
@@ -65,7 +68,7 @@ module lsu_invalidate (
       current_valid <= current_valid_next;
       waiting_valid <= waiting_valid_next;
       phase <= (current_valid && !finishing) ? phase + 2'd1 : 2'd0;
-      l2_inv_ready <= tag_clear_done && !(current_valid_next && waiting_valid_next);
+      l2_inv_ready <= tag_clear_done && !(current_valid_next && waiting_valid_next) && !install_waiting;
       l2_inv_ack <= finishing;
     end
   end

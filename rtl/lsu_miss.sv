@@ -33,6 +33,7 @@ module lsu_miss (
   output logic [1:0]   install_inject,
   input  logic         install_grant,
   input  logic         install_blocked,
+  output logic         install_waiting,
   input  logic [1:0]   tag_inject_request,
   output logic [1:0]   tag_inject_done,
 
@@ -217,6 +218,7 @@ module lsu_miss (
     read_valid = 1'b0;
     read_id = '0;
     install_valid = 1'b0;
+    install_waiting = 1'b0;
     install_index = '0;
     for (int register = 3; register >= 0; register--) begin
       if (miss_valid[register] && state[register] == StateClear) begin
@@ -229,6 +231,7 @@ module lsu_miss (
       end
       if (miss_valid[register] && state[register] == StateInstall && !miss_closed[register]) begin
         install_valid = !install_blocked;
+        install_waiting = install_blocked;
         install_index = 2'(register);
       end
     end

@@ -95,7 +95,7 @@ reason = "request and acknowledge of the two handshakes between pclk and clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_config_channel.held_data", "u_apb.u_status_channel.held_data"]
-reason = "held from launch until the acknowledge falls, and captured through a clock gate enabled by the synchronized request"
+reason = "held from launch until the acknowledge falls, loaded by no edge while the source half is in reset, and captured through a clock gate enabled by the synchronized request"
 
 # Power and IR drop
 # Activity comes from the sustained workload in func. The supplies are fed over the block's M9 pins, as the cluster
