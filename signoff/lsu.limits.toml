@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 cells; this is the ceiling, twice that.
-cells = 96000
+# Planned size: the statement of work's estimate of about 48,000 cells. Sign-off bars synthesis at 1.5 times it.
+cells = 48000
 
 [limits]
 ir_drop_pct = 2
