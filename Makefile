@@ -37,6 +37,7 @@ all: place
 -include scripts/views.mk
 -include scripts/pictures.mk
 -include scripts/compare.mk
+-include scripts/bench_probes.mk
 
 # Stages
 netlist:
@@ -68,8 +69,9 @@ ci-place: place
 		test -f $(RESULTS)/check_place_$$mode.ok || { echo "ci-place: checks failed in mode $$mode" >&2; exit 1; }; \
 	done
 
-# Continuous integration: the bench with its mutants and coverage, the flow through placement, the early sign-off of the placed
-# database and the floorplan check. Every step runs and the summary counts the failures.
+# Continuous integration: the bench with its mutants and coverage, the bench with its handshake probes, the flow through
+# placement, the early sign-off of the placed database and the floorplan check. Every step runs and the summary counts
+# the failures.
 CI_DIR = build/ci
 CI_JOBS ?= 4
 
@@ -81,6 +83,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci: $$name FAILED"; tail -25 $(CI_DIR)/$$name.log; fi; \
 	  grep -h "^SIGNOFF " $(CI_DIR)/$$name.log || true; }; \
 	step bench signoff run signoff/lsu.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_DIR)/signoff; \
+	step probes $(MAKE) --no-print-directory bench-probes; \
 	step flow $(MAKE) --no-print-directory ci-place; \
 	step early signoff run signoff/lsu.toml --early $(RESULTS)/3_place.odb --out $(CI_DIR)/early; \
 	step floorplan $(MAKE) --no-print-directory check-floorplan-only; \

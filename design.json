@@ -49,7 +49,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=parity_retire"
+      "+test=parity_retire",
+      "+test=inv_stream,reset_events",
+      "+test=throughput_limits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,6 +28,7 @@ package lsu_l2_pkg;
     int ack_delay_max = 8;
     int beat_gap_percent = 0;
     int invalidation_gap_percent = 0;
+    int invalidation_gap_cycles = 0;
     bit hold_refills;
 
     // State
@@ -55,6 +56,7 @@ package lsu_l2_pkg;
     longint lines_read[longint];
     int line_reads[longint];
     longint block_written[longint];
+    longint block_presented[longint];
 
     // Figures
     int reads_seen;
@@ -170,6 +172,8 @@ package lsu_l2_pkg;
                                 (stalled_data & mask_bits(req_mask)))))
           report_error("L2 request changed while it waited for l2_req_ready");
       end
+      if (req_valid && req_write && !stalled)
+        block_presented[longint'(req_address)] = cycle;
       stalled = req_valid && !request_ready;
       stalled_write = req_write;
       stalled_address = req_address;
@@ -314,6 +318,7 @@ package lsu_l2_pkg;
       if (!(invalidation_valid && !inv_ready)) begin
         invalidation_valid = 0;
         if (waiting.size() > 0 && !(waiting[0].write && write_in_flight) &&
+            cycle - last_invalidation_cycle >= invalidation_gap_cycles &&
             int'($urandom_range(99)) >= invalidation_gap_percent) begin
           presented = waiting.pop_front();
           if (presented.write) begin

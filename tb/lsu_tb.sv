@@ -30,7 +30,7 @@ module lsu_tb;
   wire [3:0] core_ld1_resp_id;
   wire [63:0] core_ld1_resp_data;
   wire core_ld1_resp_error;
-  logic core_st_req_valid = 1'b0;
+  wire core_st_req_valid;
   wire core_st_req_ready;
   logic [35:0] core_st_req_addr = '0;
   logic [63:0] core_st_req_data = '0;
@@ -75,6 +75,12 @@ module lsu_tb;
   logic [8:0] scan_in = '0;
   wire [8:0] scan_out;
 
+  // A core may hold a store back while the port is not ready, so that no load presented beside it is parked
+  logic store_request_valid = 1'b0;
+  bit store_waits_for_ready = 0;
+
+  assign core_st_req_valid = store_request_valid && (!store_waits_for_ready || core_st_req_ready);
+
   lsu dut (.*);
 
   // Register map
@@ -117,6 +123,7 @@ module lsu_tb;
   bit load_held[2];
   op_t store_op;
   bit store_held = 0;
+  op_t store_stream[$];
   longint fence_start = -1;
   int pause_left = 0;
   logic [3:0] free_ids[$];
@@ -191,6 +198,7 @@ module lsu_tb;
     bit done;
     bit aborted;
     int waits;
+    int complete_edge;
   endclass
 
   apb_transfer apb_queue[$];
@@ -198,6 +206,7 @@ module lsu_tb;
   int apb_phase = 0;
   bit apb_strict = 0;
   int apb_transfers = 0;
+  int pclk_edges = 0;
 
   // Reporting
   function automatic void phase(string name);
@@ -491,7 +500,7 @@ module lsu_tb;
     core_ld_flush <= 1'b0;
     core_ld0_req_valid <= 1'b0;
     core_ld1_req_valid <= 1'b0;
-    core_st_req_valid <= 1'b0;
+    store_request_valid <= 1'b0;
     l2.drive_idle();
     drive_l2();
   endfunction
@@ -536,6 +545,7 @@ module lsu_tb;
     end
     else
       present_program();
+    present_store_stream();
     if (!flush_next && int'($urandom_range(99)) < commit_percent)
       commit_avail <= 2'(model.responded_at_head());
     else
@@ -553,10 +563,28 @@ module lsu_tb;
     core_ld1_req_addr <= load_op[1].address;
     core_ld1_req_size <= load_op[1].size;
     core_ld1_req_id <= load_id[1];
-    core_st_req_valid <= store_held;
+    store_request_valid <= store_held;
     core_st_req_addr <= store_op.address[38:3];
     core_st_req_data <= store_op.data;
     core_st_req_mask <= store_op.mask;
+  endfunction
+
+  function automatic op_t stamped_store(op_t op);
+    longint byte_address;
+    for (int b = 0; b < 8; b++)
+      if (op.mask[b]) begin
+        byte_address = (longint'(op.address[38:3]) << 3) | b;
+        op.data[8 * b +: 8] = model.unique_byte(byte_address, op.data[8 * b +: 8]);
+      end
+    return op;
+  endfunction
+
+  // Stores of the separate stream go out whenever the port is free, beside any loads
+  function automatic void present_store_stream();
+    if (store_held || store_stream.size() == 0)
+      return;
+    store_op = stamped_store(store_stream.pop_front());
+    store_held = 1;
   endfunction
 
   // Present the program in order: a store goes with the loads that follow it, never after them
@@ -565,7 +593,6 @@ module lsu_tb;
     int first_pipe;
     int pipe;
     op_t op;
-    longint byte_address;
     if (load_held[0] || load_held[1])
       return;
     if (pause_left > 0) begin
@@ -581,12 +608,7 @@ module lsu_tb;
       if (op.kind == OP_STORE) begin
         if (taken > 0 || store_held)
           break;
-        for (int b = 0; b < 8; b++)
-          if (op.mask[b]) begin
-            byte_address = (longint'(op.address[38:3]) << 3) | b;
-            op.data[8 * b +: 8] = model.unique_byte(byte_address, op.data[8 * b +: 8]);
-          end
-        store_op = op;
+        store_op = stamped_store(op);
         store_held = 1;
         void'(core_program.pop_front());
       end
@@ -685,6 +707,7 @@ module lsu_tb;
   // APB master
 
   always @(posedge pclk) begin
+    pclk_edges++;
     if (!presetn) begin
       apb_high_edges = 0;
       apb_low_edges++;
@@ -712,6 +735,7 @@ module lsu_tb;
         if (apb_pready) begin
           apb_current.read_data = apb_prdata;
           apb_current.error = apb_pslverr;
+          apb_current.complete_edge = pclk_edges;
           apb_complete(apb_current);
           apb_current.done = 1;
           apb_current = null;
@@ -854,6 +878,10 @@ module lsu_tb;
   endfunction
 
   function automatic void push_store(logic [38:0] address, logic [63:0] data, logic [7:0] mask);
+    core_program.push_back(store_of(address, data, mask));
+  endfunction
+
+  function automatic op_t store_of(logic [38:0] address, logic [63:0] data, logic [7:0] mask);
     op_t op;
     op.kind = OP_STORE;
     op.address = {address[38:3], 3'b000};
@@ -864,7 +892,7 @@ module lsu_tb;
     op.data = data;
     op.mask = mask;
     op.count = 0;
-    core_program.push_back(op);
+    return op;
   endfunction
 
   function automatic void push_control(op_kind_t kind, int count = 0);
@@ -1035,6 +1063,76 @@ module lsu_tb;
     sensor_stimulus_pkg::temperature = temperature;
   endtask
 
+`ifdef LSU_TB_HANDSHAKE_PROBES
+  // Handshake words
+  // These probes reach into the design, so they are built only when LSU_TB_HANDSHAKE_PROBES is defined. The
+  // sign-off bench rules keep the bench out of dut, and the netlists do not keep these names.
+  class handshake_watch;
+    string name;
+    bit request_before;
+    bit open;
+    bit launched;
+    logic [63:0] word;
+    int launches;
+    int captures;
+
+    function new(string channel);
+      name = channel;
+    endfunction
+
+    // A rising request launches the held word, which must stay until the acknowledge has crossed back
+    function void source_edge(bit request, bit acknowledge_synced, logic [63:0] held);
+      if (request && !request_before) begin
+        word = held;
+        open = 1;
+        launched = 1;
+        launches++;
+      end
+      else if (open && held !== word) begin
+        report_error($sformatf("%s handshake: launched word %h changed to %h before its acknowledge", name, word,
+                               held));
+        open = 0;
+      end
+      if (acknowledge_synced)
+        open = 0;
+      request_before = request;
+    endfunction
+
+    function void destination_edge(bit valid, logic [63:0] data);
+      if (!valid || !launched)
+        return;
+      captures++;
+      if (data !== word)
+        report_error($sformatf("%s handshake: captured %h, launched %h", name, data, word));
+    endfunction
+  endclass
+
+  handshake_watch status_watch = new("status");
+  handshake_watch config_watch = new("configuration");
+
+  // Sample each source just after its rising edge, because a capture can follow a launch by two clk cycles, before
+  // the next falling edge of pclk
+  always @(posedge clk) begin
+    #0.05;
+    status_watch.source_edge(dut.u_apb.u_status_channel.request, dut.u_apb.u_status_channel.acknowledge_synced,
+                             64'(dut.u_apb.u_status_channel.held_data));
+  end
+
+  always @(posedge pclk) begin
+    #0.05;
+    config_watch.source_edge(dut.u_apb.u_config_channel.request, dut.u_apb.u_config_channel.acknowledge_synced,
+                             64'(dut.u_apb.u_config_channel.held_data));
+  end
+
+  always @(negedge clk)
+    config_watch.destination_edge(dut.u_apb.u_config_channel.destination_valid,
+                                  64'(dut.u_apb.u_config_channel.destination_data));
+
+  always @(negedge pclk)
+    status_watch.destination_edge(dut.u_apb.u_status_channel.destination_valid,
+                                  64'(dut.u_apb.u_status_channel.destination_data));
+`endif
+
   task automatic finish_run();
     string verdict;
     verdict = error_count == 0 ? "BENCH PASS" : "BENCH FAIL";
@@ -1042,9 +1140,16 @@ module lsu_tb;
              test_name, seed, cycle, loads_accepted, stores_accepted, flushes, replays, l2.reads_seen, l2.writes_seen,
              l2.invalidations_acknowledged, l2.error_lines, model.shared_committed, model.older_versions,
              apb_transfers, error_count);
+`ifdef LSU_TB_HANDSHAKE_PROBES
+    $display("HANDSHAKE status launched %0d captured %0d configuration launched %0d captured %0d",
+             status_watch.launches, status_watch.captures, config_watch.launches, config_watch.captures);
+`else
+    $display("HANDSHAKE probes not built, so launched words were not checked");
+`endif
     $display("%s", verdict);
     $finish;
   endtask
+
 
   // Tests
 
@@ -2055,6 +2160,7 @@ module lsu_tb;
       for (int offset = 0; offset < 28; offset++)
         sweep_step(kind, offset);
     end
+    status_after_resets();
     probe_hits();
     check_error_count();
   endtask
@@ -2112,6 +2218,13 @@ module lsu_tb;
     end
     wait_cycles(160);
     apb_expect(REG_TAG_INJECT, 32'h0, 32'h3, "TAG_INJECT after two installs");
+
+    // Recall the hot lines as well. A refill during the rounds may have installed one while an injection was
+    // armed, and its bad tag copy stays until the way is cleared, so a load on that pipe would miss.
+    for (int t = 0; t < 4; t++)
+      for (int s = 0; s < 4; s++)
+        l2.recall(longint'({own_tags[t], hot_sets[s]}));
+    wait_invalidations(1000);
     probe_hits();
   endtask
 
@@ -2266,19 +2379,573 @@ module lsu_tb;
     end
   endtask
 
+  // Invalidation stream
+  bit stream_running = 0;
+  bit stream_same_set = 0;
+  logic [6:0] stream_set = '0;
+  longint stream_start = 0;
+  longint stream_first_accept = -1;
+
+  // Lines with both top address bits set are never loaded here, so the block cannot hold them
+  function automatic longint absent_line();
+    return longint'({2'b11, 24'($urandom), stream_same_set ? stream_set : 7'($urandom)});
+  endfunction
+
+  task automatic feed_invalidations();
+    while (stream_running) begin
+      if (stream_first_accept < 0 && l2.last_invalidation_cycle >= stream_start)
+        stream_first_accept = l2.last_invalidation_cycle;
+      if (l2.waiting.size() == 0)
+        l2.recall(absent_line());
+      @(negedge clk);
+    end
+  endtask
+
+  // A miss refilled while the L2 keeps the invalidation unit busy must still install and respond
+  task automatic test_inv_stream();
+    longint line;
+    load_entry entry;
+    int loads_before;
+    int reads_before;
+    int acknowledged_before;
+    int acknowledged_waiting;
+    int latency;
+    int variant;
+    longint read_cycle;
+    longint refill_cycle;
+    phase("start-up");
+    start_up(40.0);
+    l2.refill_delay_min = 4;
+    l2.refill_delay_max = 4;
+    variant = 0;
+    for (int same_set = 0; same_set < 2; same_set++)
+      for (int gap = 0; gap < 3; gap++)
+        for (int pipe = 0; pipe < 2; pipe++) begin
+          phase($sformatf("a refill beside invalidations of absent lines in %s, %0d idle cycles apart, pipe %0d",
+                          same_set == 1 ? string'("its own set") : string'("random sets"), gap, pipe));
+          line = longint'({own_tags[6] ^ 26'(613 * variant), 7'($urandom)});
+          variant++;
+          l2.invalidation_gap_cycles = gap;
+          l2.worst_ack_latency = 0;
+          loads_before = loads_accepted;
+          reads_before = l2.reads_seen;
+          acknowledged_before = l2.invalidations_acknowledged;
+          read_cycle = -1;
+          refill_cycle = -1;
+
+          // Present the load and the first invalidation in one cycle
+          stream_same_set = same_set;
+          stream_set = line[6:0];
+          stream_start = cycle + 1;
+          stream_first_accept = -1;
+          stream_running = 1;
+          push_load(line_address(line, int'($urandom_range(7))), 2'd3, pipe);
+          fork
+            feed_invalidations();
+          join_none
+          while (loads_accepted == loads_before) begin
+            if (cycle - stream_start > 100) begin
+              report_error("the load was not accepted within 100 cycles");
+              stream_running = 0;
+              return;
+            end
+            @(negedge clk);
+          end
+          entry = model.queue[model.queue.size() - 1];
+
+          // Follow the read and refill while the stream goes on
+          while (!entry.responded && cycle - entry.accept_cycle < 1500) begin
+            if (read_cycle < 0 && l2.reads_seen > reads_before)
+              read_cycle = l2.last_read_cycle;
+            if (refill_cycle < 0 && read_cycle >= 0 && l2.last_refill_cycle > read_cycle)
+              refill_cycle = l2.last_refill_cycle;
+            @(negedge clk);
+          end
+          acknowledged_waiting = l2.invalidations_acknowledged - acknowledged_before;
+          latency = entry.responded ? int'(entry.response_cycle - entry.accept_cycle) : -1;
+          while (cycle - entry.accept_cycle < 100)
+            @(negedge clk);
+          stream_running = 0;
+          wait_invalidations();
+          wait_idle();
+
+          // Judge the variant
+          if (latency >= 0)
+            $display("  load of %h: line read +%0d, beat 1 +%0d, response +%0d cycles, %0d invalidations acknowledged meanwhile, %0d in all, worst acknowledge %0d cycles",
+                     entry.address, read_cycle - entry.accept_cycle, refill_cycle - entry.accept_cycle, latency,
+                     acknowledged_waiting, l2.invalidations_acknowledged - acknowledged_before,
+                     l2.worst_ack_latency);
+          else
+            $display("  load of %h: line read +%0d, beat 1 +%0d, no response while the stream ran for 1500 cycles (%0d invalidations acknowledged), response +%0d once it stopped",
+                     entry.address, read_cycle - entry.accept_cycle, refill_cycle - entry.accept_cycle,
+                     acknowledged_waiting, entry.response_cycle - entry.accept_cycle);
+          if (stream_first_accept != entry.accept_cycle)
+            report_error($sformatf("the first invalidation was accepted in cycle %0d, not with the load in cycle %0d",
+                                   stream_first_accept, entry.accept_cycle));
+          if (acknowledged_waiting == 0)
+            report_error("no invalidation was acknowledged while the load waited for its line");
+          if (read_cycle < 0 || refill_cycle - read_cycle != 6)
+            report_error($sformatf("the line read and its last beat were taken in cycles %0d and %0d, not 6 cycles apart",
+                                   read_cycle, refill_cycle));
+          if (latency < 0)
+            report_error("a load beside back-to-back invalidations had no response in 1500 cycles, over 64");
+          else if (latency > 64)
+            report_error($sformatf("a load beside back-to-back invalidations took %0d cycles, over 64", latency));
+        end
+    l2.invalidation_gap_cycles = 0;
+    l2.refill_delay_min = 2;
+    l2.refill_delay_max = 12;
+  endtask
+
+  // Resets shortly after a core event
+  realtime pclk_rise_time = 0.0;
+
+  always @(posedge pclk)
+    pclk_rise_time = $realtime;
+
+  function automatic string reset_name(int kind);
+    if (kind == 0)
+      return "rst_n";
+    if (kind == 1)
+      return "presetn";
+    return "both";
+  endfunction
+
+  // Drop the resets inside the current clk cycle, away from its edges, for the minimum low time
+  task automatic reset_now(int kind);
+    #(clk_period * 0.1 * $urandom_range(1, 3));
+    if (kind != 1)
+      rst_n = 1'b0;
+    if (kind != 0)
+      presetn = 1'b0;
+    #(40.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  int reset_event_steps = 0;
+
+  // A refill error or an alarm, a reset gap cycles later, then the register that records the event. Only rst_n
+  // alone keeps it, and below 8 cycles either outcome passes.
+  task automatic reset_event_step(bit alarm, int kind, int gap, int shift);
+    longint line;
+    longint start;
+    longint event_cycle;
+    longint fall_cycle;
+    real pclk_offset;
+    logic [31:0] data;
+    int seen;
+    int expected;
+    string cause;
+    string target;
+    reset_event_steps++;
+    cause = "refill error";
+    target = "ERROR_COUNT[15:8]";
+    if (alarm) begin
+      cause = "alarm";
+      target = "SENSOR_STATUS[31]";
+    end
+
+    // Clear the register under test
+    if (alarm) begin
+      apb_write(REG_SENSOR_CTRL, {16'h0, 8'd100, 8'h01});
+      wait_cycles(150);
+      apb_write(REG_ALARM_CLEAR, 32'h1);
+      apb_expect(REG_SENSOR_STATUS, 32'h0, 32'h8000_0000, "sticky alarm before the step");
+    end
+    else begin
+      apb_write(REG_ERROR_COUNT, 32'h0);
+      apb_expect(REG_ERROR_COUNT, 32'h0, 32'h0000_ffff, "ERROR_COUNT before the step");
+    end
+
+    // Raise the event at a chosen distance from a pclk edge
+    @(posedge pclk);
+    wait_cycles(shift);
+    if (alarm) begin
+      set_droop(8'd180, 10'd300);
+      wait_cycles(3);
+      set_droop(8'd20, 10'd300);
+      event_cycle = cycle + 1;
+    end
+    else begin
+      line = fresh_line(1000 + reset_event_steps);
+      l2.inject_error(line, 2'b11);
+      push_load(line_address(line, 2), 2'd3);
+      start = cycle;
+      while (!(l2_refill_valid && l2_refill_ready && l2_refill_beat)) begin
+        if (cycle - start > 200) begin
+          report_error("the refill with an error did not arrive");
+          return;
+        end
+        @(negedge clk);
+      end
+      event_cycle = cycle + 1;
+    end
+
+    // Reset gap cycles later
+    wait_cycles(gap);
+    fall_cycle = cycle + 1;
+    pclk_offset = $realtime - pclk_rise_time;
+    reset_now(kind);
+    if (kind != 1)
+      wait_core_ready();
+    repeat (24)
+      @(posedge pclk);
+
+    // Read the event back
+    if (alarm) begin
+      apb_read(REG_SENSOR_STATUS, data);
+      seen = int'(data[31]);
+    end
+    else begin
+      apb_read(REG_ERROR_COUNT, data);
+      seen = int'(data[15:8]);
+      if (data[7:0] != 8'd0)
+        report_error($sformatf("ERROR_COUNT[7:0] read %0d with no parity error injected", data[7:0]));
+    end
+    expected = kind == 0 ? 1 : 0;
+    $display("  %s %0d cycles after the %s: event in cycle %0d, fall in cycle %0d, %0.2f ns after a pclk edge, read %0d",
+             reset_name(kind), fall_cycle - event_cycle, cause, event_cycle, fall_cycle, pclk_offset, seen);
+    if (seen != expected && (kind != 0 || gap >= 8))
+      report_error($sformatf("%s %0d cycles after the %s: %s read %0d, expected %0d", reset_name(kind), gap, cause,
+                             target, seen, expected));
+  endtask
+
+  task automatic test_reset_events();
+    int shifts[3] = '{0, 3, 6};
+    phase("start-up");
+    start_up(40.0);
+    l2.refill_delay_min = 3;
+    l2.refill_delay_max = 3;
+    set_droop(8'd20, 10'd300);
+
+    for (int alarm = 0; alarm < 2; alarm++)
+      for (int kind = 0; kind < 3; kind++) begin
+        phase($sformatf("%s after %s", reset_name(kind), alarm == 1 ? string'("an alarm") : string'("a refill error")));
+        foreach (shifts[s])
+          for (int gap = 0; gap <= 64; gap += 4)
+            reset_event_step(alarm, kind, gap, shifts[s]);
+      end
+    l2.refill_delay_min = 2;
+    l2.refill_delay_max = 12;
+    push_load(hot_address(0, 0, 0), 2'd3);
+    push_store(hot_address(0, 0, 1), {$urandom, $urandom}, 8'hff);
+    wait_idle();
+  endtask
+
+  // STATUS after each reset
+  function automatic bit readies_high();
+    return core_ld0_req_ready && core_ld1_req_ready && core_st_req_ready && l2_refill_ready && l2_inv_ready;
+  endfunction
+
+  function automatic apb_transfer queue_status_read();
+    apb_transfer transfer;
+    transfer = new();
+    transfer.write = 0;
+    transfer.address = REG_STATUS;
+    transfer.write_data = '0;
+    apb_queue.push_back(transfer);
+    return transfer;
+  endfunction
+
+  // Read STATUS back to back, with the next read queued behind the one in progress, until it reads 3. After rst_n
+  // it may still read 3 from before the reset until the next status transfer, so it must read another value first.
+  task automatic poll_status(bit cleared_first, output int done_edge);
+    apb_transfer current;
+    apb_transfer next;
+    bit cleared;
+    int start;
+    cleared = !cleared_first;
+    done_edge = -1;
+    start = pclk_edges;
+    current = queue_status_read();
+    forever begin
+      next = queue_status_read();
+      while (!current.done)
+        @(negedge pclk);
+      if (!current.aborted && current.read_data[1:0] != 2'b11)
+        cleared = 1;
+      if (!current.aborted && current.read_data[1:0] == 2'b11 && cleared) begin
+        done_edge = current.complete_edge;
+        break;
+      end
+      if (pclk_edges - start > 200) begin
+        report_error($sformatf("STATUS %s within 200 pclk cycles of the reset (last read %h)",
+                               cleared ? "did not read 3" : "read 3 throughout, so the reset never cleared it",
+                               current.read_data));
+        break;
+      end
+      current = next;
+    end
+    while (!next.done)
+      @(negedge pclk);
+  endtask
+
+  // Count pclk edges up to the clk edge at which the core and L2 readies rise
+  task automatic wait_readies_rise(output int rise_edges);
+    longint start;
+    start = cycle;
+    while (!readies_high()) begin
+      if (cycle - start > 400) begin
+        report_error("the core and L2 readies did not rise within 400 cycles of rst_n");
+        rise_edges = pclk_edges;
+        return;
+      end
+      @(negedge clk);
+    end
+    rise_edges = pclk_edges - (pclk_rise_time > $realtime - clk_period / 2.0 ? 1 : 0);
+  endtask
+
+  // Sweep the reset's fall over eight phases of pclk and take the worst delay until STATUS reads 3, counted in
+  // pclk cycles from the readies' rise after rst_n, or from the pin after presetn alone
+  task automatic status_after_resets();
+    int phases = 8;
+    int limit;
+    int pin_edges;
+    int rise_edges;
+    int done_edge;
+    int delay;
+    int worst;
+    string origin;
+    if (!$value$plusargs("status_limit=%d", limit))
+      limit = 40;
+    for (int kind = 0; kind < 3; kind++) begin
+      origin = kind == 1 ? "presetn" : "the readies";
+      worst = 0;
+      phase($sformatf("STATUS after %s over %0d pclk phases", reset_name(kind), phases));
+      for (int step = 0; step < phases; step++) begin
+        @(posedge pclk);
+        #(0.3 + pclk_period * step / phases);
+        if (kind != 1)
+          rst_n = 1'b0;
+        if (kind != 0)
+          presetn = 1'b0;
+        #(40.0);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        pin_edges = pclk_edges;
+        rise_edges = pin_edges;
+        fork
+          poll_status(kind == 0, done_edge);
+          if (kind != 1)
+            wait_readies_rise(rise_edges);
+        join
+        if (done_edge < 0)
+          continue;
+        delay = done_edge - (kind == 1 ? pin_edges : rise_edges);
+        $display("  %s, phase %0d of %0d: STATUS read 3 %0d pclk cycles after %s rose (%0d after the pin)",
+                 reset_name(kind), step, phases, delay, origin, done_edge - pin_edges);
+        if (kind != 1 && delay < 1)
+          report_error($sformatf("STATUS read 3 after %s before the readies rose", reset_name(kind)));
+        if (delay > worst)
+          worst = delay;
+        if (kind != 1)
+          wait_core_ready();
+        wait_cycles(40);
+      end
+      $display("STATUS %s worst %0d pclk cycles from the rise of %s to a read of 3, over %0d phases", reset_name(kind),
+               worst, origin, phases);
+      if (worst >= limit)
+        report_error($sformatf("STATUS after %s took %0d pclk cycles to read 3, not below %0d", reset_name(kind), worst,
+                               limit));
+    end
+  endtask
+
+  // Sustained patterns that fall short of the rates of array traffic
+  localparam int THROUGHPUT_CYCLES = 4000;
+  localparam int THROUGHPUT_LEAD = 200;
+
+  function automatic logic [38:0] pattern_address(int line, int dword);
+    return make_address(own_tags[line / 128], 7'(line % 128), dword, 0);
+  endfunction
+
+  // Count accepted loads, stores and drain writes over the window, then drop what is left of the pattern
+  task automatic measure_window(output int loads, output int stores, output int writes);
+    int loads_start;
+    int stores_start;
+    int writes_start;
+    wait_cycles(THROUGHPUT_LEAD);
+    loads_start = loads_accepted;
+    stores_start = stores_accepted;
+    writes_start = l2.writes_seen;
+    wait_cycles(THROUGHPUT_CYCLES);
+    loads = loads_accepted - loads_start;
+    stores = stores_accepted - stores_start;
+    writes = l2.writes_seen - writes_start;
+    if (core_program.size() == 0 || store_stream.size() == 0)
+      report_error("the pattern ran out before the window closed");
+    core_program.delete();
+    store_stream.delete();
+    wait_idle();
+  endtask
+
+  // Cycles from the acceptance of one store to the first cycle of its entry's drain write, with the L2 always
+  // ready and no loads. The stores fill the block's doublewords in turn, or all go to its first doubleword.
+  task automatic drain_delay(string name, int index, int stores, int spacing, bit fill, int reference,
+                             int expected);
+    logic [38:0] address;
+    longint block;
+    longint accepted[$];
+    longint start;
+    int stores_before;
+    int delay;
+    address = line_address(fresh_line(index), 0);
+    block = longint'(address[38:5]);
+    wait_idle();
+
+    // Queue the stores with spacing - 1 idle cycles between them
+    stores_before = stores_accepted;
+    for (int i = 0; i < stores; i++) begin
+      push_store(fill ? address + 39'(8 * i) : address, {$urandom, $urandom}, 8'hff);
+      if (spacing > 1 && i < stores - 1)
+        push_control(OP_PAUSE, spacing - 1);
+    end
+
+    // Note each acceptance until the write appears
+    start = cycle;
+    while (!(l2.block_presented.exists(block) && accepted.size() > 0 && l2.block_presented[block] >= accepted[0])) begin
+      if (stores_accepted - stores_before > accepted.size())
+        accepted.push_back(last_store_accept);
+      if (cycle - start > 400) begin
+        report_error($sformatf("DRAIN %s: no drain write of block %h within 400 cycles", name, block));
+        return;
+      end
+      @(negedge clk);
+    end
+    if (accepted.size() <= reference) begin
+      report_error($sformatf("DRAIN %s: the write left after %0d of %0d stores", name, accepted.size(), stores));
+      return;
+    end
+    for (int i = 1; i < accepted.size(); i++)
+      if (accepted[i] - accepted[i - 1] != spacing)
+        report_error($sformatf("DRAIN %s: stores %0d and %0d were accepted %0d cycles apart, not %0d", name, i - 1, i,
+                               accepted[i] - accepted[i - 1], spacing));
+    delay = int'(l2.block_presented[block] - accepted[reference]);
+    $display("DRAIN %s cycles %0d from store %0d, %0d stores %0d cycles apart before the write", name, delay,
+             reference + 1, accepted.size(), spacing);
+    if (delay != expected)
+      report_error($sformatf("DRAIN %s: the write was presented %0d cycles after store %0d, expected %0d", name,
+                             delay, reference + 1, expected));
+    wait_idle();
+  endtask
+
+  // Fill the core program and the store stream with one pattern, long enough for the window
+  function automatic void push_pattern(string pattern);
+    logic [38:0] store_base;
+    store_base = {own_tags[5], 13'd0};
+    for (int i = 0; i < THROUGHPUT_LEAD + THROUGHPUT_CYCLES + 400; i++)
+      if (pattern == "new_lines") begin
+        // Two loads a cycle to lines outside the lookup table, one store a cycle to uncached blocks in turn
+        push_load(pattern_address((2 * i) % 256, i % 8), 2'd3, 0);
+        push_load(pattern_address((2 * i + 1) % 256, (i + 1) % 8), 2'd3, 1);
+        store_stream.push_back(store_of(store_base + 39'(8 * i), {$urandom, $urandom}, 8'hff));
+      end
+      else begin
+        // Loads hold banks 0 and 1, stores fill the other block of the same 16 lines
+        push_load(pattern_address(i % 16, 0), 2'd3, 0);
+        push_load(pattern_address((i + 8) % 16, 1), 2'd3, 1);
+        store_stream.push_back(store_of(pattern_address((i / 4) % 16, 4 + i % 4), {$urandom, $urandom}, 8'hff));
+      end
+  endfunction
+
+  // One pattern under one store policy. The core holds each store back while the store port is not ready, or
+  // presents it beside its two loads in every cycle until it is taken, and the block then parks the loads. A slot
+  // limit of 0 leaves that figure unchecked.
+  task automatic throughput_pattern(string pattern, bit held, real load_floor, real slot_limit);
+    string policy;
+    int loads;
+    int stores;
+    int writes;
+    int lost;
+    real loads_per_cycle;
+    real stores_per_cycle;
+    real slots_per_entry;
+    policy = held ? "held" : "presented";
+    phase($sformatf("%s with stores %s", pattern, policy));
+    store_waits_for_ready = held;
+    push_pattern(pattern);
+    measure_window(loads, stores, writes);
+    store_waits_for_ready = 0;
+    lost = 2 * THROUGHPUT_CYCLES - loads;
+    loads_per_cycle = real'(loads) / THROUGHPUT_CYCLES;
+    stores_per_cycle = real'(stores) / THROUGHPUT_CYCLES;
+    slots_per_entry = writes > 0 ? real'(lost) / writes : 0.0;
+    $display("THROUGHPUT %s policy %s cycles %0d loads_per_cycle %0.3f stores_per_cycle %0.3f entries %0d slots_lost %0d slots_per_entry %0.2f",
+             pattern, policy, THROUGHPUT_CYCLES, loads_per_cycle, stores_per_cycle, writes, lost, slots_per_entry);
+    if (writes == 0)
+      report_error($sformatf("%s with stores %s: no gathering-buffer entry drained", pattern, policy));
+    if (loads_per_cycle < load_floor)
+      report_error($sformatf("%s with stores %s: loads ran at %0.3f a cycle, below the floor of %0.2f", pattern,
+                             policy, loads_per_cycle, load_floor));
+    if (slot_limit > 0.0 && slots_per_entry > slot_limit)
+      report_error($sformatf("%s with stores %s: loads lost %0.2f slots for each drained entry, above the limit of %0.2f",
+                             pattern, policy, slots_per_entry, slot_limit));
+  endtask
+
+  task automatic test_throughput_limits();
+    real load_floor;
+    real slot_limit;
+    real presented_load_floor;
+    real presented_slot_limit;
+    if (!$value$plusargs("load_floor=%f", load_floor))
+      load_floor = 1.40;
+    if (!$value$plusargs("slot_limit=%f", slot_limit))
+      slot_limit = 3.0;
+    if (!$value$plusargs("presented_load_floor=%f", presented_load_floor))
+      presented_load_floor = 1.55;
+    if (!$value$plusargs("presented_slot_limit=%f", presented_slot_limit))
+      presented_slot_limit = 2.10;
+    phase("start-up");
+    start_up(40.0);
+
+    phase("drain write timing with the L2 always ready");
+    drain_delay("lone_store", 300, 1, 1, 0, 0, 22);
+    drain_delay("merging_entry", 301, 30, 4, 0, 0, 70);
+    drain_delay("full_entry", 302, 4, 1, 1, 3, 9);
+
+    phase("warm-up of 256 lines");
+    l2.ack_delay_min = 2;
+    l2.ack_delay_max = 6;
+    for (int i = 0; i < 256; i++)
+      push_load(pattern_address(i, i % 8), 2'd3);
+    wait_idle();
+
+    throughput_pattern("new_lines", 1, load_floor, 0.0);
+    throughput_pattern("new_lines", 0, presented_load_floor, 0.0);
+    throughput_pattern("bank_drains", 1, 0.0, slot_limit);
+    throughput_pattern("bank_drains", 0, 0.0, presented_slot_limit);
+    exact_hits(2);
+  endtask
+
+  // A run can name several tests, separated by commas, each from its own start-up
   task automatic run_test();
-    case (test_name)
-      "basic": test_basic();
-      "hazards": test_hazards();
-      "coherence": test_coherence();
-      "errors": test_errors();
-      "sensor": test_sensor();
-      "resets": test_resets();
-      "random": test_random();
-      "workload": test_workload();
-      "parity_retire": test_parity_retire();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+    string names[$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0)
+        quiet_settings();
+      case (names[i])
+        "basic": test_basic();
+        "hazards": test_hazards();
+        "coherence": test_coherence();
+        "errors": test_errors();
+        "sensor": test_sensor();
+        "resets": test_resets();
+        "random": test_random();
+        "workload": test_workload();
+        "parity_retire": test_parity_retire();
+        "inv_stream": test_inv_stream();
+        "reset_events": test_reset_events();
+        "throughput_limits": test_throughput_limits();
+        default: report_error($sformatf("unknown test %s", names[i]));
+      endcase
+    end
   endtask
 
   initial begin
@@ -2286,6 +2953,7 @@ module lsu_tb;
       test_name = "basic";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($urandom(seed));
     model = new(64'(seed) * 64'h1000_0000_01b3);
     l2 = new(model);
