@@ -26,7 +26,8 @@ The block keeps the memory order of its core only if the L2 side of the cluster 
        read outstanding.
    * - write acknowledge
      - The L2 pulses ``l2_write_ack`` once for each drain write, in the order of the writes, after every other cached
-       copy of the block has been invalidated. The core's fences rest on it, through ``core_st_empty``.
+       copy of the block has been invalidated. The core's fences rest on it, through ``core_st_empty``. The block
+       counts at most 255 owed acknowledges, so the L2 takes no drain write while it owes 255.
    * - invalidation
      - When another core writes a line that this block may hold, the directory sends an invalidation and treats the
        write as visible to this core only after ``l2_inv_ack``. It may send an invalidation for a line that the
@@ -41,16 +42,20 @@ both sides. The L2's reset of the port must drop it in the same way.
 
 ``l2_write_ack`` is an input of the block, on the north edge at x = 124.716 um, and the L2 side must drive it. It
 is timed like the other L2 inputs. Never tie it off, because ``core_st_empty`` then stays 0 after the first store,
-so every fence of the core waits forever, and the drain stops once 255 writes are owed.
+so every fence of the core waits forever. The block counts at most 255 owed acknowledges, so the L2 takes no
+drain write while it owes 255.
 
 What the core must do
 ---------------------
 
-The core presents loads and stores in program order, with a store presented in the same cycle as a load being the
-older, and pipe 0's load older than pipe 1's. It commits only loads that have responded, oldest first and at most
-two a cycle, never one that the replay notice names, and it commits nothing and presents no load in a cycle in which
-it flushes. It forwards its own stores that it has not yet presented, because a load that waits inside the block
-can see stores presented after it. Store masks are never 0, and load addresses are aligned to their size.
+The core presents its loads in program order and its committed stores in program order, with a store presented in
+the same cycle as a load being the older, and pipe 0's load older than pipe 1's. A store presented after a load can
+be older than it, and the core forwards such stores itself. While a load waits, the core presents no store that is
+younger than it. If the block accepts a load and not the store presented with it, the core must present that store
+again, and the load waits until a store has been accepted. The core commits only loads that have responded, from the
+cycle of the response on, oldest first and at most two a cycle, never one that the replay notice names, and it
+commits nothing and presents no load in a cycle in which it flushes. Store masks are never 0, and load addresses are
+aligned to their size.
 
 Clocks and resets
 -----------------

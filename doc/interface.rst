@@ -138,9 +138,10 @@ A skid entry behind each pipe takes the load accepted in the cycle in which the 
 
 A load responds on the pipe that accepted it, with its ID, exactly once, unless a flush discards it first. The data
 holds the load's bytes in its low ``8 << size`` bits in address order, and every higher bit is 0. A load that hits in
-the cache without waiting responds in cycle 4 when it is accepted in cycle 0. A load that waits (section Requests
-that meet) responds later, so responses can return out of order, also across pipes. A pipe gives at most one response
-a cycle. The core can reuse an ID once the load that carried it has responded or has been discarded.
+the cache without waiting responds in cycle 4 when it is accepted in cycle 0. A load that waits (section Requests that
+meet) responds later, so responses can return out of order, also across pipes. A pipe gives at most one response a
+cycle. The core can reuse an ID once the load that carried it has responded, from the cycle of its response on, or has
+been discarded.
 
 When the L2 returns a line with ``l2_refill_error``, every load that waited for that line responds with
 ``core_ldN_resp_error`` = 1 and data 0, and the line is not installed. A later load of the line misses again.
@@ -172,7 +173,10 @@ An entry starts to drain when it is the oldest and any of these holds:
 * no store has merged into it for 16 cycles,
 * 64 cycles have passed since its first store.
 
-Entries drain in program order, each as one write on the L2 request channel (section Drain writes).
+Entries drain in program order, each as one write on the L2 request channel (section Drain writes). Without
+contention the write is presented 22 cycles after a lone store, 9 cycles after the store that fills an entry, and 70
+cycles after the first store of an entry that keeps merging a store every 4 cycles. A store that merges as the entry
+reaches its 64-cycle age can delay the write by a few cycles. The testbench checks these three figures.
 The grouping of stores into writes depends on timing. Every write holds the bytes of consecutive stores to one
 block, so you can check a write against the program order.
 
@@ -187,7 +191,8 @@ Commit, flush and replay
 Every accepted load holds a load-queue entry until it commits or is discarded. The queue keeps the loads in program
 order. The core must follow these rules, and the testbench's core does:
 
-* It commits only loads that have responded, oldest first, at most 2 in a cycle (``core_ld_commit``).
+* It commits only loads that have responded, from the cycle of the response on, oldest first, at most 2 in a
+  cycle (``core_ld_commit``).
 * It never commits a load that the replay notice names in that cycle, nor a younger one.
 * In a cycle with ``core_ld_flush`` = 1 it commits nothing and presents no load.
 
@@ -207,7 +212,9 @@ invalidation of line L be accepted in cycle ``a`` and acknowledged in cycle ``k`
 * Any other load is never flagged by that invalidation. In particular a load is not flagged when every older load
   responded in or before cycle ``a``, and a load accepted after cycle ``k`` is not flagged.
 
-A flag is set no later than cycle ``k`` and stays until the load is discarded. ``core_ld_replay_valid`` is 1 in a
+A flag is set no later than cycle ``k``, so the notice names the load from cycle ``k+1``. A load that is still in
+a pipe in cycle ``k-1`` is flagged as it leaves the pipe, and the notice names it from the cycle of its response. A
+flag stays until the load is discarded. ``core_ld_replay_valid`` is 1 in a
 cycle when the oldest or the second oldest uncommitted load is flagged, and ``core_ld_replay_slot`` names it, 0 when
 both are. The two outputs are registered. In cycle ``t+1`` they already describe the queue after the commits of
 cycle ``t``, so the core can commit 2 loads in every cycle without ever committing a flagged one. After a notice the
@@ -327,12 +334,14 @@ L2 must never owe more than 255 acknowledges, and never send more acknowledges t
 Invalidations
 ~~~~~~~~~~~~~
 
-The L2 directory sends an invalidation of a line when another core writes it. The block holds one invalidation in
-its invalidation unit and one waiting, and ``l2_inv_ready`` falls while both places are full or the block is in
-reset or in the tag clear. For each accepted invalidation the block removes the line from both tag copies, from the
-recent-lookup table and from the gathering-buffer entries, flags loads as section Commit, flush and replay says, and
-pulses ``l2_inv_ack`` for one cycle at most 6 cycles after the cycle of acceptance. It acknowledges also when the
-line is absent, and acknowledgements follow the order of the invalidations.
+The L2 directory sends an invalidation of a line when another core writes it. The block holds one invalidation in its
+invalidation unit and one waiting, and ``l2_inv_ready`` falls while both places are full, while a refilled line waits
+to be installed behind an invalidation in work, or while the block is in reset or in the tag clear. A line that waits
+is installed at most 6 cycles later, so a stream of invalidations never holds back a refill. For each accepted
+invalidation the block removes the line from both tag copies, from the recent-lookup table and from the
+gathering-buffer entries, flags loads as section Commit, flush and replay says, and pulses ``l2_inv_ack`` for one
+cycle at most 6 cycles after the cycle of acceptance. It acknowledges also when the line is absent, and
+acknowledgements follow the order of the invalidations.
 
 Once the block has acknowledged an invalidation of a line, no load that it accepts later returns that line's bytes
 from before the write that caused it.
@@ -451,7 +460,8 @@ SENSOR_STATUS[25:0] is the latest snapshot. Bit 31 is set when a transfer carrie
 write of 1 to ALARM_CLEAR[0]. An alarm that arrives in the cycle of the clear wins, and an alarm that is still raised
 sets the bit again with the next transfer.
 
-A 1 written to a TAG_INJECT bit arms it, and a 0 has no effect. The next refill that installs a line then writes
+A 1 written to a TAG_INJECT bit arms it, and a 0 has no effect. A 1 written while the bit reads 1 has no effect
+either. The next refill that installs a line then writes
 that line's tag into the named copy with inverted parity. The bit reads 1 until that install has been written and
 the news has crossed back, and then clears itself. Tag reads of that set in that copy then find a parity error until
 the way has been cleared, each of them counts once, and the lookup completes as section Requests that meet says. A
@@ -462,7 +472,9 @@ ERROR_COUNT[7:0] counts lookups that found a tag parity error, and ERROR_COUNT[1
 cycle of the write are counted after the clear.
 
 STATUS[0] is 1 once the tag clear after ``rst_n`` has finished, and STATUS[1] once the core domain has loaded the
-configuration. Both read 0 after either reset until the status transfer sets them again.
+configuration. Both read 0 after either reset until the status transfer sets them again. STATUS reads 3 within 40
+``pclk`` cycles of the rise of the core and L2 readies after ``rst_n``, and within 40 ``pclk`` cycles of the rise of
+``presetn`` alone. The testbench measures at most 9 and 14 cycles.
 
 Sensor and alarm
 ----------------
@@ -539,16 +551,50 @@ Throughput and latency
      - exactly 3 cycles
      - from the sensor's alarm to ``sensor_alarm``
 
-The rates hold on array traffic, in which the loads move across the four banks and revisit their lines. Two
-patterns fall short of them, because the claim order and the four tag macros leave no spare slot:
+The rates hold on array traffic. Array traffic is c[i] = a[i] + b[i] over cached arrays, in which pipe 0 reads a and
+pipe 1 reads b on another bank, both revisiting their lines, and one full 8-byte store a cycle writes c. Two patterns
+fall short of them, because the claim order and the four tag macros leave no spare slot. The table gives the figures
+of 4,000-cycle runs of each pattern (bench test ``throughput_limits`` in run signoff-16), once with the core holding
+each store back while ``core_st_req_ready`` is 0, and once with the core presenting each store beside its two loads
+until the store is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - pattern
+     - core's stores
+     - loads a cycle
+     - stores a cycle
+     - load slots lost a new entry
+   * - loads to new lines beside sequential 8-byte stores to uncached blocks
+     - held while not ready
+     - 1.69
+     - 0.62
+     - 1.99
+   * -
+     - presented beside the loads
+     - 1.60
+     - 0.80
+     - 2.00
+   * - loads on banks 0 and 1 to 16 cached lines, stores to the other 32-byte block of those lines
+     - held while not ready
+     - 1.67
+     - 0.67
+     - 2.00
+   * -
+     - presented beside the loads
+     - 1.60
+     - 0.80
+     - 2.00
 
 * A drain write waits for a free bank. When loads claim the same two banks in every cycle, each drained doubleword in
-  those banks waits 8 cycles and then takes one load slot in its bank. Sequential 8-byte stores to cached lines then
-  fall well below one a cycle, and the loads lose two slots for every 32-byte entry drained.
+  those banks waits 8 cycles and then takes one load slot in its bank.
 * A new gathering-buffer entry needs a tag lookup. It takes its result from the recent-lookup table or from a load's
-  tag read of the same set, and otherwise takes pipe 1's tag read after 8 cycles. Loads that never revisit a line
-  turn the 8-entry table over every 4 cycles, so beside sequential 8-byte stores (a new entry every 4 cycles) loads
-  fall to about 1.75 a cycle.
+  tag read of the same set, or else borrows a free tag read of either pipe, and after 8 cycles takes pipe 1's. Loads
+  that never revisit a line turn the 8-entry table over every 4 cycles, so nearly every new entry takes pipe 1's
+  tag read. The load that loses it is retried, and the retry holds the common load ready at 0 for one cycle, so
+  each new entry costs the loads about two slots.
 
 Requests that meet
 ------------------
@@ -565,7 +611,8 @@ claims a bank while it waits.
      - outcome
    * - load and a store presented in the same cycle
      - The store is older. If the store is not accepted, the load is parked until the store has been accepted and
-       merged into the gathering buffer.
+       merged into the gathering buffer. The core must present that store again, and the load waits until a store
+       has been accepted.
    * - load and a store in S0 or S1
      - The load is parked until the store has merged, then takes its bytes from the entry.
    * - load and one matching buffer entry
@@ -629,8 +676,10 @@ port, and each passes through a two-flop reset synchronizer in its own domain. A
 rising edge of its clock after the pin falls (two edges through the synchronizer, one to apply the synchronous
 reset), or the fourth when the pin falls close to an edge. It is released in the same way two or three edges after
 the pin rises. Every flop has a synchronous reset behind a synchronizer, or none
-where it holds data behind a valid. A reset of one domain alone also resets the other domain's half of every
-handshake between them, through a synchronized copy of the reset, so that neither side waits forever.
+where it holds data behind a valid. A reset of one domain alone also resets the other domain's half of the
+configuration handshake, through a synchronized copy of the reset, so that neither side waits forever. The status
+handshake and the ``clk``-domain record of alarm and error events follow ``presetn`` alone, so events that came
+before ``rst_n`` fell still reach the registers.
 
 No port accepts a transfer while the logic behind it is in reset. The core readies, ``l2_refill_ready`` and
 ``l2_inv_ready`` are 0 from the edge at which ``rst_n`` takes effect until the tag clear ends. They rise 130 to 132
@@ -650,8 +699,9 @@ sides, and an APB transfer in progress when ``presetn`` falls is abandoned.
      - every load, store, gathering-buffer entry, miss register and invalidation, the count of owed write
        acknowledges, the tags (by the tag clear), the core-domain copy of the configuration, the sensor's enable,
        ``sensor_alarm``, the armed TAG_INJECT bits, the snapshot in SENSOR_STATUS[25:0] and STATUS until the next
-       status transfer, and the ``pclk`` half of the handshakes
-     - SENSOR_CTRL, the sticky alarm and ERROR_COUNT
+       status transfer, and the ``pclk`` half of the configuration handshake
+     - SENSOR_CTRL, the sticky alarm, ERROR_COUNT, the alarm and error events not yet sent, which reach the
+       registers within 16 ``pclk`` cycles, and the status handshake
    * - ``presetn`` alone
      - every APB register to its reset value, the core-domain copy of the configuration and the alarm and error
        events not yet sent, and the ``clk`` half of the handshakes

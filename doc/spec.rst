@@ -267,11 +267,14 @@ the hit path and its forwarding. An error is kept in the miss register and in th
 such load completes once with the error and zero data.
 
 An invalidation of line L clears L in both tag copies, clears the hit of buffer entries and table entries of L, and
-searches the load queue, also when L is absent. It moves through three stages after its acceptance in cycle ``a``:
-the tag read (I0, cycle ``a+1``), the compare (I1) and the tag write with all its effects (I2, cycle
-``a+3``). A refill install waits while the invalidation unit holds an invalidation, from I0 to I2, so a line
-installed after the invalidation's tag read is still cleared by its write. The acknowledge follows in cycle
-``a+4``, and a waiting invalidation is acknowledged at most 6 cycles after its own acceptance. Replay flags are set in I2, so they are in place before the acknowledge.
+searches the load queue, also when L is absent. It moves through three stages after its acceptance in cycle ``a``: the
+tag read (I0, cycle ``a+1``), the compare (I1) and the tag write with all its effects (I2, cycle ``a+3``). A refill
+install waits while the invalidation unit holds an invalidation, from I0 to I2, so a line installed after the
+invalidation's tag read is still cleared by its write. While an install waits, the unit takes no new invalidation, so
+the install waits at most 6 cycles, for the two invalidations that the unit already holds. The acknowledge follows in
+cycle ``a+4``, and a waiting invalidation is acknowledged at most 6 cycles after its own acceptance. Replay flags are
+set in I2, so they are in place before the acknowledge. A load that is still in a pipe in I2 is flagged as it leaves
+stage W, and the notice names it from the cycle of its response.
 
 Two events close a miss register of L that has not finished: an invalidation of L, whether the read was sent or
 not, and a drain write of L loaded into the request register after the register's read and before its refill is
@@ -291,7 +294,7 @@ is written in the next cycle from a registered copy of the acceptance, so stage 
 entry holds the full address, size, ID, pipe, miss register, wait cause, and the flags returned, error and
 replay.
 
-Loads are named to the core by position, because the core can reuse a 4-bit ID once its response has returned. An
+Loads are named to the core by position, because the core can reuse a 4-bit ID from the cycle of its response on. An
 invalidation of L sets replay on every entry of L that has returned data while an older entry has not. A load that
 read its tag or table entry before the invalidation took effect counts as having returned. The waiting loads of a
 register that the invalidation closes are judged at the invalidation in the same way. The oldest load is never
@@ -311,7 +314,8 @@ APB, crossings and sensor
 
 The APB unit holds the registers in the ``pclk`` domain. Values cross between ``pclk`` and ``clk`` by a request and
 acknowledge handshake with two-flop synchronizers, behind the ``lsu_sync`` wrapper. The data that a request
-qualifies stays stable until the acknowledge returns.
+qualifies stays stable until the acknowledge returns. The source loads no word while its half is in reset, because
+the two halves enter and leave a reset at different edges and the destination can still be capturing.
 
 When ``rst_n`` ends, the core domain asks the APB domain for the whole configuration before it enables the sensor,
 so the sensor never runs on values that the registers do not show. After ``presetn`` alone the core domain's copy
@@ -380,7 +384,9 @@ timing bounds them at 1.25 ns with no hold check.
 Each reset passes through a two-flop reset synchronizer in its own domain, which both asserts and releases
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Every flop has a synchronous reset from a
 synchronizer, or none where it holds data behind a valid. Each domain also holds a synchronized copy of the other
-domain's reset, which resets its half of every handshake. The reset behaviour at the ports and the minimum low time
+domain's reset, which resets its half of the configuration handshake. The status handshake and the ``clk``-domain
+event collectors follow ``presetn`` alone, so alarm and error events that came before ``rst_n`` still reach the
+registers. The reset behaviour at the ports and the minimum low time
 of 40 ns are given in the interface specification, section Resets.
 
 After ``rst_n`` the reset walk writes every tag set to zero, one set a cycle for 128 cycles, through the shared tag
@@ -675,10 +681,10 @@ common logic, twice the plan's figure. The gathering buffer matches its 16 entri
 every cycle, and the drain holds two 256-bit registers, so those groups are the furthest over. The count is
 reported as it stands, with no function cut to reach the plan.
 
-The planned size is now the measured one: 54,753 standard cells after synthesis at ``LQ_DEPTH`` = 16 (the count of
-run signoff-3, after the path cuts of the first placements), which replaces the first estimate of 48,000. The outline
-follows from it at 52% starting utilization and 1.6 wide to 1 high, a die of 249.7 x 156.9 um, and closure keeps that
-outline.
+The planned size stays the estimate of about 48,000 cells, and sign-off bars the synthesized count at 1.5 times it,
+72,000 cells. Synthesis gives 54,844 cells at ``LQ_DEPTH`` = 16 (run route-12), 1.14 times the plan. The outline
+follows from the synthesized count at 52% starting utilization and 1.6 wide to 1 high, a die of 249.7 x 156.9 um,
+and closure keeps that outline.
 
 Hazard rules
 ------------
@@ -703,9 +709,12 @@ produce.
 7. A load that read its tag or table entry before an invalidation of its line took effect counts, for the replay
    rule, as having returned before it.
 8. A drain write waits for a free bank. When loads hold the same two banks in every cycle, each drained doubleword
-   in those banks takes one load slot after 8 cycles.
-9. A store lookup that finds no free tag slot takes one from pipe 1 after 8 cycles. Loads that never revisit a line
-   beside sequential stores then fall to about 1.75 a cycle, because the four tag macros leave no spare read port.
+   in those banks takes one load slot after 8 cycles, and the loads lose about two slots for each 32-byte entry
+   drained (1.67 loads and 0.67 stores a cycle with stores held while the port is not ready).
+9. A store lookup that finds no free tag slot takes one from pipe 1 after 8 cycles, and the retried load also holds
+   the common load ready at 0 for a cycle. Loads that never revisit a line beside sequential stores then lose about
+   two slots for each new entry and fall to 1.69 a cycle, with 0.62 stores a cycle, because the four tag macros
+   leave no spare read port.
 
 The throughput target is met and measured on array traffic, whose loads move across the banks and revisit their
 lines. The interface specification, section Throughput and latency, states the limits of rules 8 and 9.
@@ -747,11 +756,26 @@ the interface specification defines it. Each run prints a line per phase and end
        alarm low
    * - ``test=resets``
      - both resets at minimum length from a random state, each reset alone and both in mid-traffic, transfers in the
-       first cycle after each reset, minimum-length resets across a transfer between the clocks
+       first cycle after each reset, minimum-length resets across a transfer between the clocks, and STATUS reading
+       3 within 40 ``pclk`` cycles after each reset
    * - ``test=random``, seeds 1 and 2
      - random loads, stores, commits, flushes, invalidations, refill errors and L2 back-pressure
    * - ``test=workload``
      - sustained array traffic after a warm-up, with the five throughput and latency figures
+   * - ``test=parity_retire``
+     - a store lookup whose parity clear is held back by an invalidation while its entry's write is already taken
+   * - ``test=inv_stream,reset_events``
+     - a miss refilled while the L2 presents an invalidation in every cycle, which must respond within 64 cycles,
+       and a refill error or an alarm shortly before each reset, which ``rst_n`` alone must keep
+   * - ``test=throughput_limits``
+     - the two patterns that fall short of the rates (interface specification, section Throughput and latency)
+       with floors on their figures, and the delay of a drain write after a lone store, a merging entry and a full
+       entry
+
+``make bench-probes`` builds the testbench with probes inside the two clock-crossing handshakes, which check that a
+launched word stays stable until its acknowledge and that each capture equals it, and runs ``test=resets`` and
+``test=inv_stream,reset_events`` on it. It runs in CI. The sign-off runs leave the probes out, because the bench may
+not reach inside the design there.
 
 The L2 model keeps the rules of the interface specification, section L2 interface. A line read takes its snapshot
 of the line when the L2 accepts the read, so a refill can carry data older than a later drain write or another
