@@ -2511,9 +2511,8 @@ module lsu_tb;
     return "both";
   endfunction
 
-  // Drop the resets inside the current clk cycle, away from its edges, for the minimum low time
-  task automatic reset_now(int kind);
-    #(clk_period * 0.1 * $urandom_range(1, 3));
+  // Hold rst_n, presetn or both low for the minimum time
+  task automatic drop_resets(int kind);
     if (kind != 1)
       rst_n = 1'b0;
     if (kind != 0)
@@ -2521,6 +2520,12 @@ module lsu_tb;
     #(40.0);
     rst_n = 1'b1;
     presetn = 1'b1;
+  endtask
+
+  // Drop the resets inside the current clk cycle, away from its edges
+  task automatic reset_now(int kind);
+    #(clk_period * 0.1 * $urandom_range(1, 3));
+    drop_resets(kind);
   endtask
 
   int reset_event_steps = 0;
@@ -2716,13 +2721,7 @@ module lsu_tb;
       for (int step = 0; step < phases; step++) begin
         @(posedge pclk);
         #(0.3 + pclk_period * step / phases);
-        if (kind != 1)
-          rst_n = 1'b0;
-        if (kind != 0)
-          presetn = 1'b0;
-        #(40.0);
-        rst_n = 1'b1;
-        presetn = 1'b1;
+        drop_resets(kind);
         pin_edges = pclk_edges;
         rise_edges = pin_edges;
         fork
