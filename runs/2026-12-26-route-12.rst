@@ -1,0 +1,69 @@
+Route-12: the mended RTL laid out from synthesis
+================================================
+
+Run route-12 lays out the RTL of commit 1280664, which mends two faults found by directed tests at the ports: a
+refill that never installed while the L2 kept the invalidation unit busy, and alarm and error events lost when
+``rst_n`` fell shortly after them. The flow is route-10's (commit 5332097 with 18abbf1's ECO) and did not change.
+``make final`` ran from synthesis in the main checkout on 8 threads, with an empty build folder, on the RTL and
+flow files of commit 1280664 (the stage stamps hash their content), and ``make signoff`` followed (run signoff-16).
+
+What the RTL change costs
+-------------------------
+
+The install no longer waits without bound: the invalidation unit takes no new invalidation while an install waits
+behind one in work. That adds one term to ``l2_inv_ready``'s register. The status handshake and the ``clk``-domain
+event collectors now reset on the ``clk`` copy of ``presetn`` alone, a handshake source loads no word in reset, and
+the snapshot, STATUS and the use toggles are masked by one ``pclk`` flop from ``rst_n`` until the next transfer.
+Synthesis gives 54,844 cells (route-8: 54,753), 1.14 times the plan of 48,000 and under the bar of 72,000.
+
+Tree and global route
+---------------------
+
+The tree stage's repair inserted 2,556 hold buffers and ended at +17.1 ps of setup and +15.7 ps of hold with its
+margins. Its hold repair stayed at -44.1 ps, then -20.8 ps, for most of its 479 s on
+``u_apb/refill_events[3]/SI``, the scan input of one of the APB's event collectors, before it cleared it; why it
+stalled there was not looked into. The port registers sit 29.6 ps off their mean at SS at the tree (route-10: 51.6 ps) and 40.0 ps at
+global route (``make tree-report``)::
+
+   4_cts, clk rising edge, ps
+   group                   pins      min      max     mean   spread off mean
+   registers SS            5485    402.0    513.6    436.8    111.7     76.8
+   port registers SS       2251    419.0    468.3    438.8     49.3     29.6
+   macro clock pins SS       24    439.2    541.7    480.3    102.5     61.4
+
+Global routing ended with no overflow (30.3% of the routing resource used, 877,761 um). Its repair fixed 223
+setup endpoints to +20.1 ps and hold to +25.0 ps with the margins; the stage's report, which still carries the macro
+clock pins' margins (57 ps on ``g_bank[0].g_way[0]``), reads -8.82 ps, TNS -17.8 ps.
+
+Detailed route and ECO
+----------------------
+
+The router started from 30,027 violations and reached 0 in 1 hour 35 minutes (6,096, 5,216, 185, 3 and 0 after the
+following iterations), with a peak of 28.0 GB; route-10 took 1 hour 58 minutes from 32,043. The wires total
+767,324 um with 820,401 vias.
+
+On the routed wires before the ECO, setup read -26.19 ps at SS (TNS -172.9 ps) and hold +1.80 ps at FF, against
+route-10's -22.8 ps and +3.2 ps. The ECO swapped 59 cells to SLVT in one round (18 failing endpoints), no clock
+buffer, nothing for slew, and 15 cells to a slower twin for hold, in three rounds::
+
+   eco.tcl: round 1, 18 failing endpoints, 59 cells swapped to SLVT
+   eco.tcl: 2251 port registers on clk, mean clock arrival 434.1 ps
+   eco.tcl: 0 nets with a load over 310 ps, 0 cells swapped for slew
+   eco.tcl: hold round 1, 19 paths under 10 ps, 14 cells swapped to a slower twin
+   eco.tcl: hold round 3, 5 paths under 10 ps, 0 cells swapped to a slower twin
+   eco.tcl: 15 cells swapped for hold
+   worst slack max 4.97
+   worst slack min 4.55
+
+The whole flow took 2 hours 26 minutes from synthesis to GDS.
+
+Pictures
+--------
+
+.. image:: img/route-12-units.png
+   :width: 600
+   :alt: final placement of route-12, cells coloured by unit
+
+.. image:: img/route-12-wires.png
+   :width: 600
+   :alt: M5 to M7 wiring of route-12 with an enlarged window on the reserved M7 tracks
