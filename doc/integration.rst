@@ -88,7 +88,7 @@ The cluster's tree must deliver ``clk`` and ``pclk`` to the block's clock pins s
 same edge as the cluster's own registers at the other end of each port. The port budgets below start at the mean
 arrival at the block's registers, so balance the cluster's tree against that mean. The table gives the insertion
 delay from the clock pin to the clock pins of the registers in func mode, midway between early and late arrival.
-It was measured on the final database of run route-8 with the parasitics of the hand-off views, and the clock report
+It was measured on the final database of run route-12 with the parasitics of the hand-off views, and the clock report
 of the views holds the same figures.
 
 .. list-table::
@@ -103,44 +103,44 @@ of the views holds the same figures.
      - spread at the port registers
    * - ``clk``
      - SS
-     - 361.0 ps
-     - 473.8 ps
-     - 397.7 ps
-     - 73.3 ps (core ports 64.7 ps, L2 ports 61.5 ps)
+     - 361.9 ps
+     - 470.2 ps
+     - 405.2 ps
+     - 64.8 ps (core ports 64.8 ps, L2 ports 28.9 ps)
    * - ``clk``
      - TT
-     - 256.1 ps
-     - 358.4 ps
-     - 291.1 ps
-     - 57.2 ps (core ports 46.9 ps, L2 ports 47.7 ps)
+     - 259.4 ps
+     - 351.1 ps
+     - 296.4 ps
+     - 53.4 ps (core ports 53.4 ps, L2 ports 27.5 ps)
    * - ``clk``
      - FF
-     - 198.2 ps
-     - 293.6 ps
-     - 231.2 ps
-     - 55.5 ps (core ports 38.9 ps, L2 ports 41.6 ps)
+     - 202.6 ps
+     - 292.4 ps
+     - 235.4 ps
+     - 49.8 ps (core ports 49.8 ps, L2 ports 26.6 ps)
    * - ``pclk``
      - SS
-     - 146.6 ps
-     - 156.3 ps
-     - 152.6 ps
-     - 8.1 ps
+     - 146.8 ps
+     - 154.6 ps
+     - 151.3 ps
+     - 6.6 ps
    * - ``pclk``
      - TT
-     - 105.7 ps
-     - 112.8 ps
-     - 109.9 ps
-     - 5.7 ps
+     - 106.0 ps
+     - 111.5 ps
+     - 109.1 ps
+     - 4.7 ps
    * - ``pclk``
      - FF
-     - 83.2 ps
-     - 88.9 ps
-     - 86.4 ps
-     - 4.5 ps
+     - 83.6 ps
+     - 87.9 ps
+     - 85.8 ps
+     - 3.6 ps
 
 A port register is one whose data comes from a functional port or goes to one, and the spread is the latest
-arrival at these registers less the earliest. The ``clk`` figures cover 5,453 registers, 2,241 of them port
-registers. The clock reaches the 24 macro clock pins later on average (465.7 ps mean at SS), and their loads come
+arrival at these registers less the earliest. The ``clk`` figures cover 5,485 registers, 2,241 of them port
+registers. The clock reaches the 24 macro clock pins later on average (443.4 ps mean at SS), and their loads come
 from the macros' abstract views.
 
 Port timing
@@ -185,7 +185,7 @@ internal to the block and bounded there.
 Outline, pins and layers
 ------------------------
 
-The block is a rectangle of 249.745 x 156.901 um (run route-8), with no pin on the east edge. Every pin's edge,
+The block is a rectangle of 249.729 x 156.891 um (run route-12), with no pin on the east edge. Every pin's edge,
 layer and position is in the document Pin positions, which is generated from the final database.
 
 .. list-table::
@@ -211,10 +211,10 @@ layer and position is in the document Pin positions, which is generated from the
 
 Signals inside the block use M1 to M7. Every third M7 track over the block is left free for the cluster, which routes
 the other cores' L2 buses there. M7 has 3,902 vertical tracks at a pitch of 0.064 um from x = 0.016 um, and the
-1,301 reserved tracks start at x = 0.016 um and repeat every 0.192 um up to 249.616 um. In route-8 no M7 shape of the
-block comes within 0.048 um of a reserved track's centre (7,138 shapes, by the project's M7 track check). The LEF
+1,301 reserved tracks start at x = 0.016 um and repeat every 0.192 um up to 249.616 um. In route-12 no M7 shape of the
+block comes within 0.048 um of a reserved track's centre (7,000 shapes, by the project's M7 track check). The LEF
 abstract shows this as follows. Every layer from M1 to M6 carries one obstruction over the whole outline, while M7
-carries only the block's own wires (2,148 rectangles), so the reserved tracks have no obstruction and stay open to
+carries only the block's own wires (2,125 rectangles), so the reserved tracks have no obstruction and stay open to
 the cluster's router. The flow's own obstructions on the reserved tracks are left out of the abstract.
 
 M8 and M9 carry the block's power grid, and its supply pins lie on them:
@@ -251,8 +251,8 @@ M8 and M9 carry the block's power grid, and its supply pins lie on them:
 
 Connect the chip's grid to the M9 stripes, because the IR analysis feeds the block there. The block's static IR
 drop limit is 2% per rail and 1% at the sensor's supply pins, measured from those pins. Because the drops of the
-levels add, the chip's grid down to the block's pins must stay within the chip's own share. Run signoff-11 measured
-these drops on the final database of route-8:
+levels add, the chip's grid down to the block's pins must stay within the chip's own share. Run signoff-16 measured
+these drops on the final database of route-12:
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ these drops on the final database of route-8:
      - 10.10 mV (1.44%)
      - 0.73 mV (0.10%)
    * - ``VSS``
-     - 7.95 mV (1.14%)
+     - 7.92 mV (1.13%)
      - 0.86 mV (0.12%)
 
 Sensor
@@ -296,7 +296,7 @@ The sensor's outputs are valid 280 ps after ``clk`` at its pin, and its inputs n
 ``sensor_alarm`` is its alarm registered three times along the die, so it reaches the west edge exactly 3 cycles
 after the sensor raises it, for the cluster's clock stretcher. It is held low in scan shift.
 
-In run route-8 the worst slacks of the sensor's interface are these. They rest on the sensor's black-box views, so
+In run route-12 the worst slacks of the sensor's interface are these. They rest on the sensor's black-box views, so
 they are estimates.
 
 .. list-table::
@@ -307,20 +307,20 @@ they are estimates.
      - setup at SS
      - hold at FF
    * - into ``enable`` and ``threshold``
-     - +921.3 ps
-     - +26.0 ps
+     - +901.7 ps
+     - +29.1 ps
    * - out of ``droop_code``, ``temperature`` and ``alarm``
-     - +801.7 ps
-     - +234.4 ps
+     - +843.9 ps
+     - +232.9 ps
    * - alarm stage 1 to stage 2
-     - +992.0 ps
-     - +59.8 ps
+     - +1006.4 ps
+     - +49.1 ps
    * - alarm stage 2 to stage 3
-     - +947.0 ps
-     - +61.1 ps
+     - +937.8 ps
+     - +78.6 ps
    * - alarm stage 3 to ``sensor_alarm``
-     - +450.8 ps
-     - +103.9 ps
+     - +520.7 ps
+     - +58.9 ps
 
 Scan
 ----
@@ -329,7 +329,7 @@ The block has nine scan chains, stitched after placement. Chains 0 to 7 run on `
 ``scan_in[i]`` and ``scan_out[i]`` on the west edge and ``scan_en`` selecting shift. Both clocks run at 100 MHz in
 shift. ``scan_en`` must be 0 in functional operation. Every scan flop takes the inverse of its scan input, so
 ``scan_out`` shows the bit shifted in inverted once per flop, and a chain of odd length inverts it. The flow writes
-the order of every chain into ``scan_chains.txt`` beside the final database. In run route-8 the chains hold these
+the order of every chain into ``scan_chains.txt`` beside the final database. In run route-12 the chains hold these
 flops:
 
 .. list-table::
@@ -347,7 +347,7 @@ flops:
      - 679
    * - 8
      - ``pclk``
-     - 120
+     - 121
 
 Spare cells
 -----------
@@ -425,7 +425,7 @@ The check requires every file, the same port bits in the LEF, in each Liberty mo
 different corner models, the black-box stub, and in each report its sections and its estimate line. ``make
 views-probes`` shows it refusing a missing model, a LEF that lost a pin and a timing report that lost a section.
 
-The reports of run route-8 give these slacks, which agree with run signoff-11 in both modes:
+The reports of run route-12 give these slacks, which agree with run signoff-16 in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -437,28 +437,28 @@ The reports of run route-8 give these slacks, which agree with run signoff-11 in
      - hold
    * - func
      - SS
-     - +2.5 ps
-     - +16.7 ps
+     - +8.3 ps
+     - +25.1 ps
    * - func
      - TT
-     - +187.7 ps
-     - +15.3 ps
+     - +193.5 ps
+     - +18.2 ps
    * - func
      - FF
-     - +276.7 ps
-     - +10.4 ps
+     - +277.0 ps
+     - +5.1 ps
    * - shift
      - SS
-     - +982.2 ps
-     - +16.7 ps
+     - +1,084.6 ps
+     - +25.1 ps
    * - shift
      - TT
-     - +1,057.8 ps
-     - +15.3 ps
+     - +1,135.3 ps
+     - +18.2 ps
    * - shift
      - FF
-     - +1,101.1 ps
-     - +10.4 ps
+     - +1,162.5 ps
+     - +5.1 ps
 
 No endpoint fails in any of them. The kit's clock gates give their CLK to GCLK fall arc a condition and their rise
 arc none, and with ``scan_en`` held at 1 the timer takes the rise arc as the default of the conditional one and
@@ -477,7 +477,7 @@ characterized. Every figure that rests on these views is an estimate:
 * timing of every path that starts or ends at a macro pin, at every corner (the macros carry a further 10% derate),
 * the power of the macros and the IR drop computed from it. Sign-off adds the access power of each macro (1.4 mW per
   data macro, 1.0 mW per tag macro, 0.6 mW per buffer macro and 0.4 mW for the sensor) to its power on the workload,
-  so the IR analysis of run signoff-10 used 3.71 mW per data macro, 5.44 mW per tag macro, 5.08 mW per buffer macro
+  so the IR analysis of run signoff-16 used 3.71 mW per data macro, 5.44 mW per tag macro, 5.08 mW per buffer macro
   and 0.80 mW for the sensor,
 * the Liberty model of the block at its ports where a path passes a macro,
 * the area and utilization, which count the macros at their abstract sizes.

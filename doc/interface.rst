@@ -474,7 +474,7 @@ cycle of the write are counted after the clear.
 STATUS[0] is 1 once the tag clear after ``rst_n`` has finished, and STATUS[1] once the core domain has loaded the
 configuration. Both read 0 after either reset until the status transfer sets them again. STATUS reads 3 within 40
 ``pclk`` cycles of the rise of the core and L2 readies after ``rst_n``, and within 40 ``pclk`` cycles of the rise of
-``presetn`` alone. The testbench measures at most 9 and 14 cycles.
+``presetn`` alone. The testbench measures at most 9 and 14 cycles (run signoff-16).
 
 Sensor and alarm
 ----------------

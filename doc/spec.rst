@@ -682,9 +682,9 @@ every cycle, and the drain holds two 256-bit registers, so those groups are the 
 reported as it stands, with no function cut to reach the plan.
 
 The planned size stays the estimate of about 48,000 cells, and sign-off bars the synthesized count at 1.5 times it,
-72,000 cells. Synthesis gives 54,844 cells at ``LQ_DEPTH`` = 16 (run route-12), 1.14 times the plan. The outline
-follows from the synthesized count at 52% starting utilization and 1.6 wide to 1 high, a die of 249.7 x 156.9 um,
-and closure keeps that outline.
+72,000 cells. Synthesis gives 54,820 cells at ``LQ_DEPTH`` = 16, 1.14 times the plan, of which 48,936 are neither
+buffers nor ties, the count that the bar reads (run signoff-16). The outline follows from the synthesized count at
+52% starting utilization and 1.6 wide to 1 high, a die of 249.7 x 156.9 um, and closure keeps that outline.
 
 Hazard rules
 ------------

@@ -57,6 +57,77 @@ buffer, nothing for slew, and 15 cells to a slower twin for hold, in three round
 
 The whole flow took 2 hours 26 minutes from synthesis to GDS.
 
+Sign-off
+--------
+
+``make signoff`` (run signoff-16) ended ``SIGNOFF PASS lsu: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``, and every own check, the scan shift (9 of 9 chains) and ``make rtl-compare`` (5,000
+cycles, 0 mismatches) passed after it: ``signoff: every step passed``, 17 minutes 44 seconds in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - route-10 (signoff-14)
+     - route-12 (signoff-16)
+     - limit
+   * - setup at SS, TT, FF (ps)
+     - +5.9, +193.7, +277.6
+     - +8.3, +193.5, +277.0
+     - 0
+   * - hold at SS, TT, FF (ps)
+     - +17.8, +10.2, +3.2
+     - +25.1, +18.2, +5.1
+     - 0
+   * - port-register skew at SS (ps)
+     - 50.1
+     - 40.2
+     - 62.5
+   * - worst slew at SS (ps), load at FF (fF)
+     - 309.7, 18.3
+     - 312.9, 18.1
+     - 320, the cells' limits
+   * - clock-pin slew at TT (ps)
+     - 40.7
+     - 37.4
+     - 60
+   * - SLVT share
+     - 21.41% of 67,137
+     - 21.39% of 66,233
+     - 32%
+   * - synthesized cells
+     - 54,753
+     - 54,820 (48,936 without buffers and ties)
+     - 72,000
+   * - wire (um), vias
+     - 765,030, 830,850
+     - 767,325, 820,401
+     -
+   * - power at TT (mW), IR drop on VDD
+     - 111.2, 1.44%
+     - 111.2, 1.44%
+     - none, 2%
+
+The worst path of each kind, from the slack check::
+
+   setup/func/SS  0.00834 ns, core_ld0_req_valid to u_core/u_queue/g_entry[10].addr[18]$_DFF_P_/D
+   hold/func/SS   0.025146 ns, u_apb/inject_use_toggle[0]$_SDFF_PN0_/QN to u_apb/u_status_channel/held_data[35]$_DFF_P_/D
+   hold/func/FF   0.005056 ns, scan_in[3] to u_core/g_pipe[0].u_pipe/a_addr[3]$_DFF_P_/SI
+   port_skew/func/SS/clk  0.040222 ns (at most 0.0625), 0 of 2249 port registers over
+
+The hold miss against the 10 ps aim is the scan input path of route-10 again, on another chain: the scan ports'
+input budget starts at 0 ps, and the ECO's last hold round found 5 paths under 10 ps and swapped nothing on them.
+The coverage check misses three branches, all in ``lsu_apb`` (lines 202, 203 and 307), 439 of 442 covered.
+
+Not done
+--------
+
+* The build was not repeated in a fresh clone, and it ran in the main checkout rather than a clean clone.
+* The estimate against extraction (``scripts/estimate_vs_extraction``) was not run on route-12, and the failing
+  paths before the ECO were not listed one by one.
+* Why the tree stage's hold repair stalled on one collector's scan input was not looked into.
+
 Pictures
 --------
 

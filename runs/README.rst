@@ -470,6 +470,27 @@ taps and fill. Every figure that passes through an SRAM rests on its typical-onl
      - 0
      - 21,637 (56.5%)
      - 67,137
+   * - route-12
+     - 1280664 (the mended RTL, route-10's flow), from synthesis in the main checkout
+     - routed, ECO and final database; before the ECO -26.2 ps, TNS -172.9 ps, hold +1.8 ps; 74 swaps (59 to SLVT,
+       15 for hold)
+     - +8.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 21,573 (56%) at global route
+     - 66,233
+   * - signoff-16
+     - 6588413, the database of route-12
+     - whole sign-off run with ``--record``, SIGNOFF PASS (28 passed); own checks, scan shift and rtl-compare pass
+     - +8.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 21,573 (56.3%)
+     - 66,233
 
 Records
 -------
@@ -499,5 +520,6 @@ Records
 * Release 1.2 builds, repeat, tree balancing, repair margins and spare cells: runs route-8 and route-9.
 * The macros' clock-estimate margin and the lifted tree, the third attempt at closing before the ECO: run route-10,
   with sign-off runs signoff-13 and signoff-14, and the repeat build route-11 with sign-off run signoff-15.
+* The mended RTL laid out from synthesis, release 1.3: run route-12, with sign-off run signoff-16.
 
-``signoff.csv`` holds the main figures of run signoff-11, written by ``signoff run --record`` (``make signoff``).
+``signoff.csv`` holds the main figures of run signoff-16, written by ``signoff run --record`` (``make signoff``).
