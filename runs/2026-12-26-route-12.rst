@@ -118,6 +118,14 @@ The worst path of each kind, from the slack check::
 
 The hold miss against the 10 ps aim is the scan input path of route-10 again, on another chain: the scan ports'
 input budget starts at 0 ps, and the ECO's last hold round found 5 paths under 10 ps and swapped nothing on them.
+At FF the input delay is taken at a register clocked at 219.4 ps, while ``a_addr[3]`` behind pipe 0's stage A clock
+gate is clocked at 285.7 ps, 61.2 ps of it in the last split buffer (``clksplit_341``). The five RVT cells between
+the port and the scan input (three HB1xp67, two BUFx2) give 84.6 ps, and the path needs 79.6 ps::
+
+   0.2194   input external delay
+   0.3040   data arrival time, at u_core/g_pipe[0].u_pipe/a_addr[3]$_DFF_P_/SI
+   0.2857   capture clock at its CLK, then 8.0 ps uncertainty and 5.3 ps hold time
+   0.0051   slack (MET)
 The coverage check misses three branches, all in ``lsu_apb`` (lines 202, 203 and 307), 439 of 442 covered.
 
 Not done
