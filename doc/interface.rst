@@ -337,11 +337,12 @@ Invalidations
 The L2 directory sends an invalidation of a line when another core writes it. The block holds one invalidation in its
 invalidation unit and one waiting, and ``l2_inv_ready`` falls while both places are full, while a refilled line waits
 to be installed behind an invalidation in work, or while the block is in reset or in the tag clear. A line that waits
-is installed at most 6 cycles later, so a stream of invalidations never holds back a refill. For each accepted
-invalidation the block removes the line from both tag copies, from the recent-lookup table and from the
-gathering-buffer entries, flags loads as section Commit, flush and replay says, and pulses ``l2_inv_ack`` for one
-cycle at most 6 cycles after the cycle of acceptance. It acknowledges also when the line is absent, and
-acknowledgements follow the order of the invalidations.
+is installed as soon as the unit has finished the at most two invalidations that it holds (6 cycles at most) and no
+victim or parity clear, which come first at the tag write port, takes that cycle. A stream of invalidations therefore
+never holds back a refill. For each accepted invalidation the block removes the line from both tag copies, from the
+recent-lookup table and from the gathering-buffer entries, flags loads as section Commit, flush and replay says, and
+pulses ``l2_inv_ack`` for one cycle at most 6 cycles after the cycle of acceptance. It acknowledges also when the line
+is absent, and acknowledgements follow the order of the invalidations.
 
 Once the block has acknowledged an invalidation of a line, no load that it accepts later returns that line's bytes
 from before the write that caused it.

@@ -271,10 +271,11 @@ searches the load queue, also when L is absent. It moves through three stages af
 tag read (I0, cycle ``a+1``), the compare (I1) and the tag write with all its effects (I2, cycle ``a+3``). A refill
 install waits while the invalidation unit holds an invalidation, from I0 to I2, so a line installed after the
 invalidation's tag read is still cleared by its write. While an install waits, the unit takes no new invalidation, so
-the install waits at most 6 cycles, for the two invalidations that the unit already holds. The acknowledge follows in
-cycle ``a+4``, and a waiting invalidation is acknowledged at most 6 cycles after its own acceptance. Replay flags are
-set in I2, so they are in place before the acknowledge. A load that is still in a pipe in I2 is flagged as it leaves
-stage W, and the notice names it from the cycle of its response.
+the install waits at most 6 cycles for the two invalidations that the unit already holds, and longer only while victim
+or parity clears, which come first at the tag write port, take it. The acknowledge follows in cycle ``a+4``, and a
+waiting invalidation is acknowledged at most 6 cycles after its own acceptance. Replay flags are set in I2, so they
+are in place before the acknowledge. A load that is still in a pipe in I2 is flagged as it leaves stage W, and the
+notice names it from the cycle of its response.
 
 Two events close a miss register of L that has not finished: an invalidation of L, whether the read was sent or
 not, and a drain write of L loaded into the request register after the register's read and before its refill is
