@@ -1150,7 +1150,6 @@ module lsu_tb;
     $finish;
   endtask
 
-
   // Tests
 
   task automatic start_up(real length_ns);
@@ -1243,12 +1242,17 @@ module lsu_tb;
     wait_idle();
   endtask
 
-  // Empty the hot sets of other lines, bring the hot lines in, then expect every load of them to hit in four cycles
-  task automatic probe_hits();
-    for (int t = 4; t < 8; t++)
+  // Recall four tags, from the first named, in each hot set and wait for the acknowledges
+  task automatic recall_hot_sets(int first_tag);
+    for (int t = first_tag; t < first_tag + 4; t++)
       for (int s = 0; s < 4; s++)
         l2.recall(longint'({own_tags[t], hot_sets[s]}));
     wait_invalidations(1000);
+  endtask
+
+  // Empty the hot sets of other lines, bring the hot lines in, then expect every load of them to hit in four cycles
+  task automatic probe_hits();
+    recall_hot_sets(4);
     for (int t = 0; t < 4; t++)
       for (int s = 0; s < 4; s++)
         push_load(hot_address(t, s, t + s), 2'd3);
@@ -1256,10 +1260,7 @@ module lsu_tb;
     exact_hits(4);
 
     // Invalidate absent lines of the same sets, which must leave the hot lines in place
-    for (int t = 4; t < 8; t++)
-      for (int s = 0; s < 4; s++)
-        l2.recall(longint'({own_tags[t], hot_sets[s]}));
-    wait_invalidations(1000);
+    recall_hot_sets(4);
     exact_hits(4);
   endtask
 
@@ -2221,10 +2222,7 @@ module lsu_tb;
 
     // Recall the hot lines as well. A refill during the rounds may have installed one while an injection was
     // armed, and its bad tag copy stays until the way is cleared, so a load on that pipe would miss.
-    for (int t = 0; t < 4; t++)
-      for (int s = 0; s < 4; s++)
-        l2.recall(longint'({own_tags[t], hot_sets[s]}));
-    wait_invalidations(1000);
+    recall_hot_sets(0);
     probe_hits();
   endtask
 
