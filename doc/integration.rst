@@ -38,7 +38,8 @@ The block keeps the memory order of its core only if the L2 side of the cluster 
        unacknowledged invalidation as given.
 
 A transfer on the L2 ports in the two cycles after ``rst_n`` falls, before the block's reset takes effect, is lost on
-both sides. The L2's reset of the port must drop it in the same way.
+both sides, though the error of a refill beat accepted then may still be counted in ERROR_COUNT[15:8]. The L2's reset
+of the port must drop the transfer in the same way.
 
 ``l2_write_ack`` is an input of the block, on the north edge at x = 124.716 um, and the L2 side must drive it. It
 is timed like the other L2 inputs. Never tie it off, because ``core_st_empty`` then stays 0 after the first store,

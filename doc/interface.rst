@@ -687,7 +687,8 @@ No port accepts a transfer while the logic behind it is in reset. The core readi
 ``clk`` edges after ``rst_n`` rises, which covers the release, 128 cycles of tag clear and one for the ready
 registers. ``apb_pready`` is 0 while ``presetn`` is in effect and rises at most four ``pclk`` edges after
 ``presetn`` rises. A transfer that the block accepted between the fall of ``rst_n`` and its effect is lost on both
-sides, and an APB transfer in progress when ``presetn`` falls is abandoned.
+sides, though the error of a refill beat accepted then may still be counted in ERROR_COUNT[15:8]. An APB transfer in
+progress when ``presetn`` falls is abandoned.
 
 .. list-table::
    :header-rows: 1

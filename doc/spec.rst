@@ -819,15 +819,14 @@ the younger ones, each byte from the last of them to reach the L2. The committed
 other cores' writes, so a missing replay flag fails. A state with work in flight from which nothing moves is a
 deadlock.
 
-The first runs of the pipeline model gave three counterexamples. A refill install could land between an
-invalidation's tag read and its write, so the line stayed cached after the acknowledge. The RTL already held the
-install while the invalidation unit was busy, and this specification now states that stall. A store lookup that
-found a parity error on the only matching way reported a miss, and its entry could retire while a tag write to
-another set held the parity clear back, so a later load returned the line without the store's bytes. Such a lookup
-is now read again after the clear. A load of a closed refill took bytes from a younger buffer entry over a refill
-that lacked an older drained entry, and such a load now takes the refilled way alone. The testbench found the last
-two on its own as well, and each of the three has a phase in ``test=coherence`` or ``test=errors``. Removing the drain's rest in the cycle after
-a tag write gives no error in the model.
+Three rules of this specification each answer a counterexample that the pipeline model gives without the rule. A
+refill install waits while the invalidation unit holds an invalidation between its tag read and its tag write, or a
+line stays cached after the acknowledge. A store lookup that finds a parity error on the only matching way is read
+again after the parity clear; reported as a miss, its entry could retire while a tag write to another set held the
+clear back, and a later load would return the line without the store's bytes. A load of a closed refill takes the
+refilled way alone, never bytes from a younger buffer entry over a refill that lacks an older drained entry. Each rule
+has a phase in ``test=coherence`` or ``test=errors``. Without the drain's rest in the cycle after a tag write, the
+model gives no error.
 
 The pipeline model leaves out a third load and with it the queue-full stall, two own stores together with another
 core's write, a second waiting invalidation, refill errors, resets, other sets beyond the one port write, bank

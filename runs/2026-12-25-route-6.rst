@@ -230,3 +230,8 @@ Not checked
 
 A third build of the same commit was not made, so whether the ECO's slew round covers every routing that the
 detailed router gives these inputs is not known. The slew margin on the select net is 5.6 ps at SS and 6.1 ps at FF.
+
+Commit fd3c55f, after the release, lets the ECO's slew round use the procedures that its clock rounds share and
+names the views' library-copy folder once. On route-6's routed database the ECO writes the same swap list byte for
+byte, and the hand-off timing reports come out the same. ``make signoff`` at that commit, which would redo the ECO
+and final stages, was not run.

@@ -128,6 +128,22 @@ the port and the scan input (three HB1xp67, two BUFx2) give 84.6 ps, and the pat
    0.0051   slack (MET)
 The coverage check misses three branches, all in ``lsu_apb`` (lines 202, 203 and 307), 439 of 442 covered.
 
+Release run
+-----------
+
+``signoff run signoff/lsu.toml --release --out build/signoff/release`` from the repository's root, on route-12's
+final database with the sign-off configuration and record of commit 6588413 (the RTL, flow, configuration and
+``runs/signoff.csv`` are the same at 4b44c13), ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views VIEWS_RUN=route-12 VIEWS_SIGNOFF_RUN=signoff-16`` then wrote the hand-off views and reports into
+``build/views`` and ``make views-check`` passed on them. The outline is 249.729 x 156.891 um, against release 1.2's
+249.745 x 156.901 um, because the floorplan follows the synthesized area: 693 of the 1,081 pin positions in the pin
+table (``make pin-table VIEWS_RUN=route-12``) moved, by 0.048 um at most.
+
 Not done
 --------
 
