@@ -1030,10 +1030,8 @@ module lsu_tb;
     end
   endfunction
 
-  // Reset pulses, placed away from the clock edges
-  task automatic pulse_resets(bit core, bit apb, real length_ns);
-    @(negedge clk);
-    #(clk_period * 0.1 * $urandom_range(1, 3));
+  // Hold rst_n, presetn or both low for length_ns, from now
+  task automatic drop_resets(bit core, bit apb, real length_ns = 40.0);
     if (core)
       rst_n = 1'b0;
     if (apb)
@@ -1043,6 +1041,18 @@ module lsu_tb;
       rst_n = 1'b1;
     if (apb)
       presetn = 1'b1;
+  endtask
+
+  // Drop the resets inside the current clk cycle, away from its edges
+  task automatic reset_now(bit core, bit apb, real length_ns = 40.0);
+    #(clk_period * 0.1 * $urandom_range(1, 3));
+    drop_resets(core, apb, length_ns);
+  endtask
+
+  // Reset pulses in the next clk cycle, placed away from the clock edges
+  task automatic pulse_resets(bit core, bit apb, real length_ns);
+    @(negedge clk);
+    reset_now(core, apb, length_ns);
   endtask
 
   task automatic wait_core_ready(int limit = 400);
@@ -1153,11 +1163,7 @@ module lsu_tb;
   // Tests
 
   task automatic start_up(real length_ns);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    #(length_ns);
-    rst_n = 1'b1;
-    presetn = 1'b1;
+    drop_resets(1, 1, length_ns);
     wait_core_ready();
     wait_cycles(20);
     apb_strict = 1;
@@ -2509,23 +2515,6 @@ module lsu_tb;
     return "both";
   endfunction
 
-  // Hold rst_n, presetn or both low for the minimum time
-  task automatic drop_resets(int kind);
-    if (kind != 1)
-      rst_n = 1'b0;
-    if (kind != 0)
-      presetn = 1'b0;
-    #(40.0);
-    rst_n = 1'b1;
-    presetn = 1'b1;
-  endtask
-
-  // Drop the resets inside the current clk cycle, away from its edges
-  task automatic reset_now(int kind);
-    #(clk_period * 0.1 * $urandom_range(1, 3));
-    drop_resets(kind);
-  endtask
-
   int reset_event_steps = 0;
 
   // A refill error or an alarm, a reset gap cycles later, then the register that records the event. Only rst_n
@@ -2589,7 +2578,7 @@ module lsu_tb;
     wait_cycles(gap);
     fall_cycle = cycle + 1;
     pclk_offset = $realtime - pclk_rise_time;
-    reset_now(kind);
+    reset_now(kind != 1, kind != 0);
     if (kind != 1)
       wait_core_ready();
     repeat (24)
@@ -2719,7 +2708,7 @@ module lsu_tb;
       for (int step = 0; step < phases; step++) begin
         @(posedge pclk);
         #(0.3 + pclk_period * step / phases);
-        drop_resets(kind);
+        drop_resets(kind != 1, kind != 0);
         pin_edges = pclk_edges;
         rise_edges = pin_edges;
         fork
